@@ -9,6 +9,7 @@ import random
 import re
 import sys
 
+sys.dont_write_bytecode = True
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from ntt import (FORWARD_TABLE, INVERSE_TABLE, P, bit_reverse, dft, dif, dit,
