@@ -89,7 +89,7 @@ are proposed and must match the testbench's own.
    * - DR-15
      - high
      - A reset changes its side's toggle one edge after its in-reset flag. With equal synchronizers and skew between the two crossing wires, the receiver can see the toggle one cycle before the flag and raise a false done or start.
-     - The receiver acts on a toggle change one cycle after its synchronizer shows it, when the flag of the same edge has also arrived. Found while the specification was written. Not yet confirmed in the RTL.
+     - Each sender clears its toggle only more than one receiving period after its in-reset flag rises, so the receiver always sees the flag first. Found while the specification was written. Not yet seen in simulation.
      - ``test=resets_random`` (each reset asserted in each cycle of a done and a start crossing)
 
 Checked and found sound: the hash and its exactness in the field, the primitive root and the roots of

@@ -287,8 +287,10 @@ with that reason) instead of being timed as synchronous.
 Each domain's in-reset state is synchronized into the other. While the other side is in reset, while
 the receiver itself is in reset, and for the synchronizer latency after either, a receiver reloads its
 last-seen toggle without raising an event. The in-reset flag must reach a receiver no later than any
-toggle change that the same reset causes. The receiver therefore acts on a toggle change only one
-cycle after its synchronizer shows it, when the flag of the same edge has also arrived.
+toggle change that the same reset causes, even where the two crossing wires differ in delay. Each
+sender therefore clears its toggle and held word only more than one receiving period after its
+in-reset flag rises (three ``clk`` edges on the core side, one and two ``hclk`` edges on the fabric
+side).
 
 Resets
 ======
