@@ -124,10 +124,15 @@ module gpa_facgen (
   always_comb begin
     if (start) begin
       next_term = first_term;
-    end else if (index < 10'(STRIDE)) begin
-      next_term = context_word[current_context][STRIDE - 1 - 32'(index)];
     end else begin
-      next_term = product;
+      case (index)
+        10'd1:   next_term = context_word[current_context][4];
+        10'd2:   next_term = context_word[current_context][3];
+        10'd3:   next_term = context_word[current_context][2];
+        10'd4:   next_term = context_word[current_context][1];
+        10'd5:   next_term = context_word[current_context][0];
+        default: next_term = product;
+      endcase
     end
   end
 

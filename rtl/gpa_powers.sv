@@ -252,6 +252,7 @@ module gpa_powers #(
   logic        engine_clock;
   logic        buffer_clock;
   logic        last_write;
+  logic [7:0][22:0] table_values;
 
   logic [THREADS-1:0] context_strobe;
 
@@ -266,26 +267,24 @@ module gpa_powers #(
 
   always_ff @(posedge clk) begin
     request_context <= context_select;
-    request_exponent <= exponent;
     request_inverse <= inverse;
     request_scale <= scale;
   end
 
-  // Scale each exponent to the 2^20-th root and negate it for an inverse
+  // Scale each exponent to the 2^20-th root as it is captured
   for (genvar l = 0; l < LANES; l++) begin : g_exponent
-    logic [19:0] scaled;
-
-    always_comb begin
+    always_ff @(posedge clk) begin
       case (cfg_logk)
-        4'd6:    scaled = {request_exponent[l][11:0], 8'd0};
-        4'd7:    scaled = {request_exponent[l][13:0], 6'd0};
-        4'd8:    scaled = {request_exponent[l][15:0], 4'd0};
-        4'd9:    scaled = {request_exponent[l][17:0], 2'd0};
-        default: scaled = request_exponent[l];
+        4'd6:    request_exponent[l] <= {exponent[l][11:0], 8'd0};
+        4'd7:    request_exponent[l] <= {exponent[l][13:0], 6'd0};
+        4'd8:    request_exponent[l] <= {exponent[l][15:0], 4'd0};
+        4'd9:    request_exponent[l] <= {exponent[l][17:0], 2'd0};
+        default: request_exponent[l] <= exponent[l];
       endcase
     end
 
-    assign root_exponent[l] = request_inverse[l] ? 20'd0 - scaled : scaled;
+    // Negate it for an inverse
+    assign root_exponent[l] = request_inverse[l] ? 20'd0 - request_exponent[l] : request_exponent[l];
   end
 
   // Step the slot and the fill round
@@ -497,7 +496,11 @@ module gpa_powers #(
   );
 
   always_ff @(posedge buffer_clock) begin
-    table_data <= {9'd0, product, table_data[255:32]};
+    table_values <= {product, table_values[7:1]};
+  end
+
+  for (genvar j = 0; j < 8; j++) begin : g_table_data
+    assign table_data[32 * j +: 32] = {9'd0, table_values[j]};
   end
 
   always_ff @(posedge clk) begin
