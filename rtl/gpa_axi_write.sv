@@ -86,13 +86,13 @@ module gpa_axi_write (
     end
   end
 
-  // Keep the head's strobes and last flag out of X, the data needs no reset
+  // Load the head's strobes and last flag only with real beats, so that they are never unknown
   always_ff @(posedge clk) begin
     if (rst) begin
       head_control_q <= '0;
-    end else if (pop) begin
-      head_control_q <= wvalid_q[1] ? wbeat_q[1][BEAT-1:256] : push_beat[BEAT-1:256];
-    end else if (~wvalid_q[0]) begin
+    end else if (pop & wvalid_q[1]) begin
+      head_control_q <= wbeat_q[1][BEAT-1:256];
+    end else if ((pop | ~wvalid_q[0]) & w_push) begin
       head_control_q <= push_beat[BEAT-1:256];
     end
   end

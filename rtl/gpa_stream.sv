@@ -121,6 +121,8 @@ module gpa_stream (
   logic [22:0]  outer_a_q;
   logic [22:0]  inner_w_q;
   logic [22:0]  outer_w_q;
+  logic         setup_q;
+  logic         gen_load_q;
   logic         gen_load;
 
   // Slot history
@@ -265,8 +267,10 @@ module gpa_stream (
   // Accept a command
   always_ff @(posedge clk) begin
     if (rst) begin
-      phase_q  <= PHASE_IDLE;
-      ready_q  <= 1'b0;
+      phase_q    <= PHASE_IDLE;
+      setup_q    <= 1'b0;
+      gen_load_q <= 1'b0;
+      ready_q    <= 1'b0;
       done_q   <= 1'b0;
       pass_q   <= '0;
       strip_q  <= '0;
@@ -277,12 +281,15 @@ module gpa_stream (
       direct_q <= 1'b0;
       pack_q   <= 1'b0;
     end else begin
-      done_q <= 1'b0;
+      done_q     <= 1'b0;
+      setup_q    <= 1'b0;
+      gen_load_q <= 1'b0;
       case (phase_q)
         PHASE_IDLE: begin
           ready_q <= 1'b1;
           if (cmd_valid & ready_q) begin
             ready_q  <= 1'b0;
+            setup_q  <= 1'b1;
             phase_q  <= PHASE_SETUP;
             pass_q   <= cmd_pass;
             strip_q  <= cmd_strip;
@@ -295,7 +302,8 @@ module gpa_stream (
           end
         end
         PHASE_SETUP: begin
-          phase_q <= PHASE_LOAD;
+          gen_load_q <= 1'b1;
+          phase_q    <= PHASE_LOAD;
         end
         PHASE_LOAD: begin
           phase_q <= PHASE_RUN;
@@ -312,11 +320,11 @@ module gpa_stream (
 
   assign cmd_ready = ready_q;
   assign cmd_done  = done_q;
-  assign gen_load  = (phase_q == PHASE_LOAD);
+  assign gen_load  = gen_load_q;
 
   // Derive sizes and starting offsets from the command
   always_ff @(posedge clk) begin
-    if (phase_q == PHASE_SETUP) begin
+    if (setup_q) begin
       k4_q          <= 23'd1 << (cfg_logk + 4'd2);
       k32_q         <= 23'd1 << (cfg_logk + 4'd5);
       kb8_q         <= 23'd1 << (cfg_logk - 4'd3);
