@@ -201,6 +201,7 @@ module gpa_powers #(
   logic [LANES-1:0]       request_inverse;
   logic [LANES-1:0]       request_scale;
   logic [LANES-1:0][19:0] root_exponent;
+  logic [3:0]             request_logk;
 
   // Thread state
   logic [THREADS-1:0]       busy;
@@ -266,25 +267,28 @@ module gpa_powers #(
   end
 
   always_ff @(posedge clk) begin
+    request_logk <= cfg_logk;
     request_context <= context_select;
+    request_exponent <= exponent;
     request_inverse <= inverse;
     request_scale <= scale;
   end
 
-  // Scale each exponent to the 2^20-th root as it is captured
+  // Scale each exponent to the 2^20-th root and negate it for an inverse
   for (genvar l = 0; l < LANES; l++) begin : g_exponent
-    always_ff @(posedge clk) begin
-      case (cfg_logk)
-        4'd6:    request_exponent[l] <= {exponent[l][11:0], 8'd0};
-        4'd7:    request_exponent[l] <= {exponent[l][13:0], 6'd0};
-        4'd8:    request_exponent[l] <= {exponent[l][15:0], 4'd0};
-        4'd9:    request_exponent[l] <= {exponent[l][17:0], 2'd0};
-        default: request_exponent[l] <= exponent[l];
+    logic [19:0] scaled;
+
+    always_comb begin
+      case (request_logk)
+        4'd6:    scaled = {request_exponent[l][11:0], 8'd0};
+        4'd7:    scaled = {request_exponent[l][13:0], 6'd0};
+        4'd8:    scaled = {request_exponent[l][15:0], 4'd0};
+        4'd9:    scaled = {request_exponent[l][17:0], 2'd0};
+        default: scaled = request_exponent[l];
       endcase
     end
 
-    // Negate it for an inverse
-    assign root_exponent[l] = request_inverse[l] ? 20'd0 - request_exponent[l] : request_exponent[l];
+    assign root_exponent[l] = request_inverse[l] ? 20'd0 - scaled : scaled;
   end
 
   // Step the slot and the fill round
@@ -335,6 +339,13 @@ module gpa_powers #(
         thread_exponent[2 * l + 32'(request_context[l])] <= root_exponent[l];
         thread_scale[2 * l + 32'(request_context[l])] <= request_scale[l];
       end
+    end
+
+    // Tie off the threads that have no lane, so that their idle slots read no unknown state
+    for (int t = 2 * LANES; t < THREADS; t++) begin
+      round[t] <= 4'd0;
+      thread_exponent[t] <= 20'd0;
+      thread_scale[t] <= 1'b0;
     end
   end
 
