@@ -15,4 +15,4 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 SIM = poppy sim
 
 # Equivalence
-LEC = eqcheck --config
+LEC = tools/lec.sh

@@ -1,0 +1,63 @@
+#!/bin/bash
+# Equivalence of a placed netlist against the RTL
+# usage: tools/lec.sh TOP NETLIST STAGES OUT "LIBS" SOURCES..
+set -euo pipefail
+top=$1 netlist=$2 stages=$3 out=$4 libs=$5
+shift 5
+
+# Work in the real folder, with the inputs one folder below, as eqcheck asks
+mkdir -p "$out/inputs"
+out=$(realpath "$out")
+lib_args=()
+for lib in $libs; do lib_args+=(--lib "$lib"); done
+
+# Write the reference without the scan outputs, which only the netlist drives
+echo "lec: writing the reference"
+gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
+    --findings "$out/inputs/findings.txt" -o "$out/inputs/reference.v" "$@" > "$out/reference.log" 2>&1
+
+# Take the scan outputs off a copy of the netlist
+echo "lec: copying the netlist without scan_out"
+sed -e '/^ *assign scan_out\[/d' -e '/^ *output \[7:0\] scan_out;/d' "$netlist" \
+  | python3 -c '
+import re, sys
+text = sys.stdin.read()
+text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
+text = re.sub(r"\bscan_out\s*,\s*", "", text, count=1)
+sys.stdout.write(text)' > "$out/inputs/netlist.v"
+rm -rf "$out/inputs/stages"
+cp -r "$stages" "$out/inputs/stages"
+
+# Write the job
+{
+    echo "input_paths:"
+    echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"
+    echo "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']"
+    echo "verilog_design1_top: '$top'"
+    echo "verilog_design2_top: '$top'"
+    echo "liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
+    echo "mode: replace"
+    echo "golden_x: free"
+    echo "coarse_cells: true"
+    echo "clock: ['clk', 'hclk']"
+    echo "control_rule: off"
+    echo "constants: {scan_en: 0}"
+    echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"
+    echo "hints: ['inputs/stages']"
+    echo "budget_wall_s: ${LEC_WALL:-1800}"
+    echo "threads: ${LEC_THREADS:-8}"
+    echo "report_json: 'report.json'"
+    echo "log_file: 'eqcheck.log'"
+} > "$out/job.yaml"
+
+# Prove; only exit 0 is a pass
+echo "lec: proving $netlist against the RTL"
+cd "$out"
+status=0
+eqcheck --config job.yaml > run.log 2>&1 || status=$?
+tail -5 run.log
+if [ $status -ne 0 ]; then
+    echo "lec: FAIL (exit $status)"
+    exit 1
+fi
+echo "lec: pass"
