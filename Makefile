@@ -1,5 +1,8 @@
 # Gdynia-PA build
 
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
 TOP := gdynia_pa
 BUILD ?= build
 THREADS ?= 8
@@ -26,7 +29,7 @@ SLOW_LIBS := $(LIBRARY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach kind,$(VT_KINDS),$(wildcard $(LIBRARY)/asap7sc7p5t_$(kind)_SLVT_SS_nldm_2*.lib.gz)) \
   $(LIBRARY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 MACRO_LIBS := $(LIBRARY)/fakeram7_256x256.lib $(LIBRARY)/fakeram7_64x256.lib $(LIBRARY)/fakeregfile_128x64.lib
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_L ICG*_SL DFFHQx4* DFFLQ* *_ASAP7_75t_R
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_L ICG*_SL DFFHQx4* DFFLQ* DFF*_SL DHL*_SL DLL*_SL *_ASAP7_75t_R
 
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage
@@ -37,7 +40,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth FORCE
+.PHONY: all synth floorplan place check-floorplan check-placed lec early ci picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -56,3 +59,65 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@grep -h -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_NETLIST)
+
+# Layout stages
+FLOW_ENV = FLOW_TOP=$(TOP) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FUNC_SDC)
+FLOOR_DIR := $(BUILD)/floorplan
+PLACE_DIR := $(BUILD)/place
+
+# flow_stage(name, script, input, output)
+define flow_stage
+$(dir $(4))$(1).md5: $(3) FORCE
+	$$(call stamp,$(3) $(2) $$(FLOW_COMMON),$$(FLOORPLAN_CELL_AREA) $$(SLOW_LIBS))
+
+$(4): $(dir $(4))$(1).md5
+	@echo "flow: $(1)"
+	$$(FLOW_ENV) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_INPUT=$(3) FLOW_OUTPUT=$(4) \
+	$$(RUN) $$(PNR) $(2) > $(dir $(4))$(1).log 2>&1 || { tail -40 $(dir $(4))$(1).log; exit 1; }
+endef
+
+$(eval $(call flow_stage,1_floorplan,flow/floorplan.tcl,$(SYNTH_NETLIST),$(FLOOR_DIR)/1_floorplan.odb))
+$(eval $(call flow_stage,2_power_grid,flow/power_grid.tcl,$(FLOOR_DIR)/1_floorplan.odb,$(FLOOR_DIR)/2_power_grid.odb))
+
+floorplan: $(FLOOR_DIR)/2_power_grid.odb
+$(eval $(call flow_stage,3_scan_swap,flow/scan_swap.tcl,$(FLOOR_DIR)/2_power_grid.odb,$(PLACE_DIR)/3_scan_swap.odb))
+$(eval $(call flow_stage,4_global_place,flow/place_global.tcl,$(PLACE_DIR)/3_scan_swap.odb,$(PLACE_DIR)/4_global_place.odb))
+$(eval $(call flow_stage,5_scan_stitch,flow/scan_stitch.tcl,$(PLACE_DIR)/4_global_place.odb,$(PLACE_DIR)/5_scan_stitch.odb))
+$(eval $(call flow_stage,6_detail_place,flow/place_detail.tcl,$(PLACE_DIR)/5_scan_stitch.odb,$(PLACE_DIR)/6_detail_place.odb))
+
+place: $(PLACE_DIR)/6_detail_place.odb
+
+# Checks on the placed design
+PLACED := $(PLACE_DIR)/6_detail_place.odb
+CHECK_ENV = $(FLOW_ENV) CHECK_ODB=$(PLACED) CHECK_SYNTH_AREA=$(SYNTH_DIR)/reports/area.txt CHECK_SDC="$(FUNC_SDC) $(SHIFT_SDC)"
+
+check-floorplan: $(PLACED)
+	$(CHECK_ENV) $(RUN) $(PNR) scripts/check_floorplan.tcl 2>&1 | grep "^check:" | tee $(PLACE_DIR)/check_floorplan.txt
+
+check-placed: $(PLACED)
+	$(CHECK_ENV) $(RUN) $(PNR) scripts/check_placed.tcl 2>&1 | grep "^check:" | tee $(PLACE_DIR)/check_placed.txt
+
+# Equivalence of the placed netlist
+LEC_DIR := $(BUILD)/lec
+lec: $(PLACED)
+	$(RUN) $(LEC) $(TOP) $(PLACE_DIR)/6_detail_place.v $(SYNTH_DIR)/stages $(LEC_DIR) "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_SOURCES)
+
+# Early sign-off on the placed DEF
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+early: $(PLACED)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/6_detail_place.def
+
+# Flow through placement with its checks
+ci: check-placed check-floorplan lec early
+
+# Layout picture from the DEF
+picture: $(PLACED)
+	PICTURE_DEF=$(PLACE_DIR)/6_detail_place.def PICTURE_PNG=$(PLACE_DIR)/$(TOP).png $(PICTURE) scripts/draw_layout.tcl
+
+# Reference model and testbench
+model:
+	python3 model/gpa_model.py cycles
+
+sim:
+	$(SIM) -f tb/files.f --top gpa_tb --seed 1

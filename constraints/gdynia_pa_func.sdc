@@ -33,6 +33,8 @@ set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 # Resets
 # Both resets assert asynchronously at the pin and release through two-flop
 # synchronizers, so the pins get a bound on their wire and buffer delay only.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock hclk [get_ports hresetn]
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

@@ -1,0 +1,14 @@
+# Global placement
+
+source [file dirname [info script]]/load.tcl
+read_checkpoint $::env(FLOW_INPUT)
+
+# Set the routing layers
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+
+# Place
+global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+# Save the placement
+write_db $::env(FLOW_OUTPUT)
+puts "global placement: wrote $::env(FLOW_OUTPUT)"

@@ -1,0 +1,71 @@
+# Flow settings by stage
+
+# Kit
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list \
+    $platform/lef/fakeram7_256x256.lef \
+    $platform/lef/fakeram7_64x256.lef \
+    $platform/lef/fakeregfile_128x64.lef]
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+
+# Floorplan
+set utilization 0.52
+set aspect_ratio 2.0
+set core_margin 2.16
+set macro_grid_x 0.432
+set macro_grid_y 2.16
+set channel_width 25.0
+set table_spacing 20.0
+set rowbuf_channel 10.0
+set rowbuf_spacing 12.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set pass_layer M6
+set edge_layers_horizontal {M4 M6}
+set edge_layers_vertical {M5 M7}
+
+# Routing layers
+set signal_layer_min M2
+set signal_layer_max M7
+set clock_layer_min M4
+set clock_layer_max M7
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set m8_resistance 8.4e-3
+set m9_resistance 8.9e-3
+
+# Scan
+set scan_chains 8
+set scan_fabric_chain 7
+set scan_swap {
+    DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_L
+}
+set scan_first_stage_pattern {*stage1*}
+
+# Placement
+set place_density 0.60
+set max_fanout 24
+set hold_margin 0.0
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*_SL *_ASAP7_75t_R}
