@@ -19,7 +19,331 @@ module gpa_lane (
   input  logic [22:0]  fac_value
 );
 
-  // Hold every output idle until the datapath lands
-  assign wdata = '0;
+  import gpa_pkg::P;
+
+  localparam logic [1:0] OP_DIT = 2'd0;
+  localparam logic [1:0] OP_DIF = 2'd1;
+  localparam logic [1:0] OP_FACTOR = 2'd2;
+  localparam logic [1:0] OP_POINTWISE = 2'd3;
+
+  localparam logic [1:0] SPAN_WORDS = 2'd0;
+
+  // Return a + b mod p
+  function automatic logic [22:0] add_mod(input logic [22:0] a, input logic [22:0] b);
+    logic [23:0] sum;
+    logic [24:0] reduced;
+    sum = {1'b0, a} + {1'b0, b};
+    reduced = {1'b0, sum} - {2'b0, P};
+    return reduced[24] ? sum[22:0] : reduced[22:0];
+  endfunction
+
+  // Return a - b mod p
+  function automatic logic [22:0] sub_mod(input logic [22:0] a, input logic [22:0] b);
+    logic [23:0] difference;
+    logic [23:0] wrapped;
+    difference = {1'b0, a} - {1'b0, b};
+    wrapped = difference + {1'b0, P};
+    return difference[23] ? wrapped[22:0] : difference[22:0];
+  endfunction
+
+  // Return the lower position of butterfly m inside one word
+  function automatic logic [2:0] low_position(input logic [1:0] span, input logic [1:0] m);
+    case (span)
+      2'd1:    return {1'b0, m};
+      2'd2:    return {m[1], 1'b0, m[0]};
+      default: return {m, 1'b0};
+    endcase
+  endfunction
+
+  // Return the distance between the two positions of an in-word butterfly
+  function automatic logic [2:0] span_distance(input logic [1:0] span);
+    case (span)
+      2'd1:    return 3'd4;
+      2'd2:    return 3'd2;
+      default: return 3'd1;
+    endcase
+  endfunction
+
+  // Gate the datapath clock while the engine is idle
+  logic gclk;
+
+  gpa_clkgate u_gate (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .scan_mode (scan_mode),
+    .gclk      (gclk)
+  );
+
+  // Delay the frame command to the arrival of word A
+  logic [5:0]      cmd_valid_q;
+  logic [1:0]      cmd_op_q [6];
+  logic [1:0]      cmd_span_q [6];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_valid_q <= '0;
+    end else begin
+      cmd_valid_q <= {cmd_valid_q[4:0], frame_valid};
+    end
+    cmd_op_q[0] <= frame_op;
+    cmd_span_q[0] <= frame_span;
+    for (int i = 1; i < 6; i++) begin
+      cmd_op_q[i] <= cmd_op_q[i-1];
+      cmd_span_q[i] <= cmd_span_q[i-1];
+    end
+  end
+
+  logic       load_a;
+  logic [1:0] load_op;
+  logic [1:0] load_span;
+  logic       load_words;
+
+  assign load_a = cmd_valid_q[5];
+  assign load_op = cmd_op_q[5];
+  assign load_span = cmd_span_q[5];
+  assign load_words = (load_span == SPAN_WORDS) || load_op[1];
+
+  // Count the eight operand cycles of a frame
+  logic       e_valid;
+  logic [1:0] e_op;
+  logic [1:0] e_span;
+  logic       e_words;
+  logic [2:0] e_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      e_valid <= 1'b0;
+      e_count <= '0;
+    end else if (load_a) begin
+      e_valid <= 1'b1;
+      e_count <= '0;
+    end else if (e_count == 3'd7) begin
+      e_valid <= 1'b0;
+    end else begin
+      e_count <= e_count + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_a) begin
+      e_op <= load_op;
+      e_span <= load_span;
+    end
+  end
+
+  assign e_words = (e_span == SPAN_WORDS) || e_op[1];
+
+  // Count the eight result cycles, six cycles behind
+  logic       g_valid;
+  logic [1:0] g_op;
+  logic [1:0] g_span;
+  logic [2:0] g_count;
+  logic       a_done;
+  logic       b_done;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      g_valid <= 1'b0;
+      g_count <= '0;
+      a_done <= 1'b0;
+      b_done <= 1'b0;
+    end else begin
+      if (e_valid && e_count == 3'd5) begin
+        g_valid <= 1'b1;
+        g_count <= '0;
+      end else if (g_count == 3'd7) begin
+        g_valid <= 1'b0;
+      end else begin
+        g_count <= g_count + 3'd1;
+      end
+      a_done <= g_valid && g_count == 3'd7;
+      b_done <= a_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (e_valid && e_count == 3'd5) begin
+      g_op <= e_op;
+      g_span <= e_span;
+    end
+  end
+
+  // Lane operand station (read cycle 6)
+  logic [22:0] operand_q [8];
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 8; i++) begin
+      operand_q[i] <= rdata[23*i +: 23];
+    end
+  end
+
+  // Stage the two words as operand shift registers
+  // A word-distance frame feeds x from word A and y from word B; an in-word frame feeds the lower
+  // and upper positions of each butterfly, word A first and word B three shifts later.
+  logic [22:0] x_word [8];
+  logic [22:0] y_word [8];
+  logic [2:0]  load_distance;
+  logic [2:0]  e_distance;
+
+  assign load_distance = span_distance(load_span);
+  assign e_distance = span_distance(e_span);
+
+  always_ff @(posedge gclk) begin
+    if (load_a) begin
+      if (load_words) begin
+        for (int i = 0; i < 8; i++) begin
+          x_word[i] <= operand_q[i];
+        end
+      end else begin
+        for (int m = 0; m < 4; m++) begin
+          x_word[m] <= operand_q[low_position(load_span, 2'(m))];
+          y_word[m] <= operand_q[low_position(load_span, 2'(m)) + load_distance];
+        end
+      end
+    end else if (e_valid && e_count == 3'd0 && !e_words) begin
+      for (int i = 0; i < 3; i++) begin
+        x_word[i] <= x_word[i+1];
+        y_word[i] <= y_word[i+1];
+      end
+      for (int m = 0; m < 4; m++) begin
+        x_word[3+m] <= operand_q[low_position(e_span, 2'(m))];
+        y_word[3+m] <= operand_q[low_position(e_span, 2'(m)) + e_distance];
+      end
+    end else if (e_valid && e_count == 3'd0) begin
+      for (int i = 0; i < 7; i++) begin
+        x_word[i] <= x_word[i+1];
+        y_word[i] <= operand_q[i+1];
+      end
+    end else begin
+      for (int i = 0; i < 7; i++) begin
+        x_word[i] <= x_word[i+1];
+        y_word[i] <= y_word[i+1];
+      end
+    end
+  end
+
+  // Select the operands (cycle 7 + c)
+  logic [22:0] x_operand;
+  logic [22:0] y_operand;
+
+  assign x_operand = x_word[0];
+  assign y_operand = (e_words && e_count == 3'd0) ? operand_q[0] : y_word[0];
+
+  // Form the multiplier inputs
+  logic [22:0] mul_a_q;
+  logic [22:0] mul_b_q;
+  logic [22:0] pass_q;
+
+  always_ff @(posedge gclk) begin
+    case (e_op)
+      OP_DIT: begin
+        mul_a_q <= y_operand;
+        mul_b_q <= tw_value;
+        pass_q <= x_operand;
+      end
+      OP_DIF: begin
+        mul_a_q <= sub_mod(x_operand, y_operand);
+        mul_b_q <= tw_value;
+        pass_q <= add_mod(x_operand, y_operand);
+      end
+      OP_FACTOR: begin
+        mul_a_q <= x_operand;
+        mul_b_q <= fac_value;
+        pass_q <= x_operand;
+      end
+      default: begin
+        mul_a_q <= x_operand;
+        mul_b_q <= y_operand;
+        pass_q <= x_operand;
+      end
+    endcase
+  end
+
+  // Multiply, with the other operand alongside
+  logic [22:0] product;
+  logic [22:0] pass_delay_q [5];
+
+  gpa_mulmod u_mul (
+    .clk     (gclk),
+    .a       (mul_a_q),
+    .b       (mul_b_q),
+    .product (product)
+  );
+
+  always_ff @(posedge gclk) begin
+    pass_delay_q[0] <= pass_q;
+    for (int i = 1; i < 5; i++) begin
+      pass_delay_q[i] <= pass_delay_q[i-1];
+    end
+  end
+
+  // Finish the butterfly (cycle 13 + c)
+  logic [22:0] x_result;
+  logic [22:0] y_result;
+  logic [22:0] upper;
+
+  assign upper = pass_delay_q[4];
+
+  always_comb begin
+    case (g_op)
+      OP_DIT: begin
+        x_result = add_mod(upper, product);
+        y_result = sub_mod(upper, product);
+      end
+      OP_DIF: begin
+        x_result = upper;
+        y_result = product;
+      end
+      default: begin
+        x_result = product;
+        y_result = product;
+      end
+    endcase
+  end
+
+  // Place the results in the output words
+  logic [22:0] out_a [8];
+  logic [22:0] out_b [8];
+  logic [22:0] hold_b [8];
+  logic [2:0]  g_low;
+  logic [2:0]  g_high;
+  logic        g_words;
+  logic        g_second;
+
+  assign g_words = (g_span == SPAN_WORDS) || g_op[1];
+  assign g_second = g_count[2];
+  assign g_low = low_position(g_span, g_count[1:0]);
+  assign g_high = g_low + span_distance(g_span);
+
+  always_ff @(posedge gclk) begin
+    for (int i = 0; i < 8; i++) begin
+      if (g_valid && g_words && g_count == 3'(i)) begin
+        out_a[i] <= x_result;
+        out_b[i] <= y_result;
+      end else if (g_valid && !g_words && !g_second && g_low == 3'(i)) begin
+        out_a[i] <= x_result;
+      end else if (g_valid && !g_words && !g_second && g_high == 3'(i)) begin
+        out_a[i] <= y_result;
+      end else if (g_valid && !g_words && g_second && g_low == 3'(i)) begin
+        out_b[i] <= x_result;
+      end else if (g_valid && !g_words && g_second && g_high == 3'(i)) begin
+        out_b[i] <= y_result;
+      end
+    end
+  end
+
+  // Hold word B while the next frame's results arrive
+  always_ff @(posedge gclk) begin
+    if (a_done) begin
+      hold_b <= out_b;
+    end
+  end
+
+  // Present A' in write cycle 21 and B' in cycle 22
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      wdata[23*i +: 23] = b_done ? hold_b[i] : out_a[i];
+    end
+  end
 
 endmodule
