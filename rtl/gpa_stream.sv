@@ -103,9 +103,6 @@ module gpa_stream (
 
   // Sizes, strides and starting offsets
   logic [22:0]  k4_q;
-  logic [22:0]  k32_q;
-  logic [22:0]  kb8_q;
-  logic [22:0]  kbb_q;
   logic [7:0]   group_count_q;
   logic [4:0]   chunk_count_q;
   logic [2:0]   vshift_q;
@@ -326,9 +323,6 @@ module gpa_stream (
   always_ff @(posedge clk) begin
     if (setup_q) begin
       k4_q          <= 23'd1 << (cfg_logk + 4'd2);
-      k32_q         <= 23'd1 << (cfg_logk + 4'd5);
-      kb8_q         <= 23'd1 << (cfg_logk - 4'd3);
-      kbb_q         <= 23'd1 << ({cfg_logk, 1'b0} - 5'd6);
       group_count_q <= 8'd1 << (cfg_logk - 4'd3);
       chunk_count_q <= 5'd1 << (cfg_logk - 4'd6);
       vshift_q      <= 3'(cfg_logk - 4'd6);
@@ -398,7 +392,8 @@ module gpa_stream (
     end
   end
 
-  // Predict the slots from the 8-cycle frame, because requests leave from registers
+  // Predict each slot from the one eight cycles earlier. A request leaves from a register,
+  // so it is chosen a cycle or two ahead, and the strip's frame repeats every eight cycles.
   assign history_ok         = history_count_q[3];
   assign slot_rd_next       = history_ok & slot_rd_history_q[6];
   assign slot_wr_after_next = history_ok & slot_wr_history_q[5];
@@ -408,7 +403,7 @@ module gpa_stream (
   assign ar_group_end = four_q ? (ar_t_q == 4'd11) : (ar_t_q == 4'd7);
   assign ar_credit    = pack_q | ({1'b0, ar_g_q} < ({1'b0, dr_g_q} + 9'd32));
   assign ar_load      = ar_run_q & ar_credit & ar_free;
-  assign ar_addr      = ar_seed_b ? (base_b_q + 40'(offset_b)) : (base_a_q + 40'(offset_a));
+  assign ar_addr      = (ar_seed_b ? base_b_q : base_a_q) + {17'd0, ar_seed_b ? offset_b : offset_a};
 
   always_ff @(posedge clk) begin
     if (rst) begin
