@@ -29,12 +29,13 @@ module gpa_lane (
   localparam logic [1:0] SPAN_WORDS = 2'd0;
 
   // Return a + b mod p
+  // Both candidates are formed at once, so the correction adds no second carry chain.
   function automatic logic [22:0] add_mod(input logic [22:0] a, input logic [22:0] b);
     logic [23:0] sum;
-    logic [24:0] reduced;
+    logic [24:0] over;
     sum = {1'b0, a} + {1'b0, b};
-    reduced = {1'b0, sum} - {2'b0, P};
-    return reduced[24] ? sum[22:0] : reduced[22:0];
+    over = {2'b0, a} + {2'b0, b} + 25'((1 << 24) - P);
+    return over[24] ? over[22:0] : sum[22:0];
   endfunction
 
   // Return a - b mod p
@@ -42,7 +43,7 @@ module gpa_lane (
     logic [23:0] difference;
     logic [23:0] wrapped;
     difference = {1'b0, a} - {1'b0, b};
-    wrapped = difference + {1'b0, P};
+    wrapped = {1'b0, a} + {1'b0, ~b} + 24'(P + 1);
     return difference[23] ? wrapped[22:0] : difference[22:0];
   endfunction
 
@@ -128,6 +129,17 @@ module gpa_lane (
     if (load_a) begin
       e_op <= load_op;
       e_span <= load_span;
+    end
+  end
+
+  // Take y of the first butterfly straight from the station while word B arrives
+  logic y_bypass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      y_bypass <= 1'b0;
+    end else begin
+      y_bypass <= load_a && load_words;
     end
   end
 
@@ -227,7 +239,7 @@ module gpa_lane (
   logic [22:0] y_operand;
 
   assign x_operand = x_word[0];
-  assign y_operand = (e_words && e_count == 3'd0) ? operand_q[0] : y_word[0];
+  assign y_operand = y_bypass ? operand_q[0] : y_word[0];
 
   // Form the multiplier inputs
   logic [22:0] mul_a_q;
@@ -251,7 +263,7 @@ module gpa_lane (
         mul_b_q <= fac_value;
         pass_q <= x_operand;
       end
-      default: begin
+      OP_POINTWISE: begin
         mul_a_q <= x_operand;
         mul_b_q <= y_operand;
         pass_q <= x_operand;

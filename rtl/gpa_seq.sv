@@ -109,18 +109,27 @@ module gpa_seq #(
   logic       finish_wait;
   logic       pass_begin;
 
-  assign logk = cfg_logk;
   assign pass_p4 = (pass == 3'd4);
 
-  always_comb begin
-    strips = pass_p4 ? 9'(1 << (logk - 4'd2)) : 9'(1 << (logk - 4'd3));
-    pair_last = 7'((1 << (logk - 4'd4)) - 1);
-    word_last = 7'((1 << (logk - 4'd3)) - 1);
-    if (pass_p4) begin
-      slot_last = 2'(4 / LANES - 1);
-    end else begin
-      slot_last = 2'(8 / LANES - 1);
-    end
+  // Register the sizes derived from log2 k, which is held for the whole block
+  logic [8:0]  strips_rows;
+  logic [8:0]  strips_columns;
+  logic [10:0] run_cycles;
+
+  always_ff @(posedge clk) begin
+    logk <= cfg_logk;
+    strips_rows <= 9'(1 << (cfg_logk - 4'd3));
+    strips_columns <= 9'(1 << (cfg_logk - 4'd2));
+    pair_last <= 7'((1 << (cfg_logk - 4'd4)) - 1);
+    word_last <= 7'((1 << (cfg_logk - 4'd3)) - 1);
+    run_cycles <= 11'((1 << cfg_logk) + RUN_MARGIN);
+  end
+
+  // The strip count and slot bound follow a pass change one cycle late, while the counters they
+  // bound are still held at 0
+  always_ff @(posedge clk) begin
+    strips <= pass_p4 ? strips_columns : strips_rows;
+    slot_last <= pass_p4 ? 2'(4 / LANES - 1) : 2'(8 / LANES - 1);
   end
 
   // Stream command bookkeeping
@@ -133,7 +142,7 @@ module gpa_seq #(
   logic       store_ok;
   logic       pass_complete;
 
-  assign load_ok = (next_load < strips) && (next_load <= next_store + 9'd1);
+  assign load_ok = !pass_begin && (next_load < strips) && (next_load <= next_store + 9'd1);
   assign store_ok = (next_store < strips) && (next_store < strips_drained);
   assign pass_complete = (next_store == strips) && !cmd_wait && !cmd_valid;
 
@@ -251,11 +260,11 @@ module gpa_seq #(
   logic             pass_has_factor;
 
   assign pass_has_factor = (pass == 3'd1) || (pass == 3'd3) || (pass == 3'd4);
-  assign setup_ok = active && pass_has_factor && (setup_strip < strips)
+  assign setup_ok = active && !pass_begin && pass_has_factor && (setup_strip < strips)
                     && (context_state[setup_context] == CONTEXT_FREE);
 
   always_ff @(posedge clk) begin
-    if (rst || !active || pass_complete) begin
+    if (rst || !active || pass_begin) begin
       context_state <= {CONTEXT_FREE, CONTEXT_FREE};
       setup_strip <= '0;
       setup_slot <= '0;
@@ -274,7 +283,7 @@ module gpa_seq #(
           CONTEXT_READY: begin
             if (run_issue && run_context_issue == 1'(c)) begin
               context_state[c] <= CONTEXT_RUN;
-              context_timer[c] <= 11'((1 << logk) + RUN_MARGIN);
+              context_timer[c] <= run_cycles;
             end
           end
           default: begin
@@ -363,7 +372,8 @@ module gpa_seq #(
   assign step_last = index_last && (slot == slot_last) && stage_last;
   assign strip_last_frame = step_last && !next_step_valid;
 
-  // Candidate frame
+  // Candidate frame, registered because the counters move only when a frame issues
+  frame_t frame_next;
   frame_t candidate;
   logic [3:0] log_half;
   logic [2:0] word_shift;
@@ -371,39 +381,43 @@ module gpa_seq #(
   always_comb begin
     log_half = (step == STEP_DIF) ? (logk - 4'd1 - stage) : stage;
     word_shift = 3'(log_half - 4'd3);
-    candidate = '0;
-    candidate.valid = strip_ready;
-    candidate.slot = slot;
-    candidate.half = compute_strip[0];
-    candidate.log_half = log_half;
-    candidate.inverse = (pass == 3'd5) || (pass_p4 && step == STEP_DIT);
+    frame_next = '0;
+    frame_next.valid = 1'b1;
+    frame_next.slot = slot;
+    frame_next.half = compute_strip[0];
+    frame_next.log_half = log_half;
+    frame_next.inverse = (pass == 3'd5) || (pass_p4 && step == STEP_DIT);
     case (step)
-      STEP_DIF:       candidate.op = OP_DIF;
-      STEP_DIT:       candidate.op = OP_DIT;
-      STEP_POINTWISE: candidate.op = OP_POINTWISE;
-      default:        candidate.op = OP_FACTOR;
+      STEP_DIF:       frame_next.op = OP_DIF;
+      STEP_DIT:       frame_next.op = OP_DIT;
+      STEP_POINTWISE: frame_next.op = OP_POINTWISE;
+      default:        frame_next.op = OP_FACTOR;
     endcase
     if (step == STEP_POINTWISE || step == STEP_FACTOR) begin
-      candidate.word_a = index;
-      candidate.word_b = index;
-      candidate.read_b = (step == STEP_POINTWISE);
-      candidate.seed_b = 1'b1;
-      candidate.run_start = (step == STEP_FACTOR) && (index == '0);
-      candidate.run_context = run_context_next;
+      frame_next.word_a = index;
+      frame_next.word_b = index;
+      frame_next.read_b = (step == STEP_POINTWISE);
+      frame_next.seed_b = 1'b1;
+      frame_next.run_start = (step == STEP_FACTOR) && (index == '0);
+      frame_next.run_context = run_context_next;
     end else if (log_half >= 4'd3) begin
-      candidate.span = 2'd0;
-      candidate.word_a = ((index >> word_shift) << (word_shift + 3'd1)) | (index & 7'((1 << word_shift) - 1));
-      candidate.word_b = candidate.word_a | 7'(1 << word_shift);
-      candidate.pair_low = 6'(index & 7'((1 << word_shift) - 1));
-      candidate.read_b = 1'b1;
-      candidate.write_b = 1'b1;
+      frame_next.span = 2'd0;
+      frame_next.word_a = ((index >> word_shift) << (word_shift + 3'd1)) | (index & 7'((1 << word_shift) - 1));
+      frame_next.word_b = frame_next.word_a | 7'(1 << word_shift);
+      frame_next.pair_low = 6'(index & 7'((1 << word_shift) - 1));
+      frame_next.read_b = 1'b1;
+      frame_next.write_b = 1'b1;
     end else begin
-      candidate.span = 2'(3 - log_half);
-      candidate.word_a = {index[5:0], 1'b0};
-      candidate.word_b = {index[5:0], 1'b1};
-      candidate.read_b = 1'b1;
-      candidate.write_b = 1'b1;
+      frame_next.span = 2'(3 - log_half);
+      frame_next.word_a = {index[5:0], 1'b0};
+      frame_next.word_b = {index[5:0], 1'b1};
+      frame_next.read_b = 1'b1;
+      frame_next.write_b = 1'b1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate <= frame_next;
   end
 
   // Frames in flight: the current one and the two before it
@@ -413,6 +427,7 @@ module gpa_seq #(
 
   // Hold a frame whose words are still in flight; a factor run also needs its whole run clear
   logic hazard;
+  logic hazard_q;
   logic run_blocked;
   logic run_context_next;
   logic [8:0] runs_started;
@@ -454,12 +469,16 @@ module gpa_seq #(
     run_blocked = candidate.run_start && (context_state[candidate.run_context] != CONTEXT_READY);
   end
 
+  always_ff @(posedge clk) begin
+    hazard_q <= hazard;
+  end
+
   // Decide one frame per eight cycles
   logic decide;
   logic issue;
 
   assign decide = (frame_phase == PHASE_DECIDE);
-  assign issue = decide && candidate.valid && !hazard && !run_blocked;
+  assign issue = decide && strip_ready && !hazard_q && !run_blocked;
   assign run_issue = issue && candidate.run_start;
   assign run_context_issue = candidate.run_context;
 
