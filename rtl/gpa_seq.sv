@@ -150,6 +150,9 @@ module gpa_seq #(
     if (rst) begin
       cmd_valid <= 1'b0;
       cmd_wait <= 1'b0;
+      cmd_store <= 1'b0;
+      cmd_strip <= '0;
+      cmd_half <= 1'b0;
       next_load <= '0;
       next_store <= '0;
       loads_done <= '0;
@@ -311,17 +314,16 @@ module gpa_seq #(
     end
   end
 
+  // Present the next run's setup every cycle; fac_setup marks when it is taken
   always_ff @(posedge clk) begin
     for (int l = 0; l < LANES; l++) begin
-      if (setup_ok) begin
-        fac_context[l] <= setup_context;
-        fac_inverse[l] <= pass_p4;
-        fac_scale[l] <= (pass == 3'd1);
-        if (pass_p4) begin
-          fac_exponent[l] <= 20'({setup_strip, 2'b00}) + 20'(l) + 20'(LANES * setup_slot);
-        end else begin
-          fac_exponent[l] <= 20'({setup_strip, 3'b000}) + 20'(l) + 20'(LANES * setup_slot);
-        end
+      fac_context[l] <= setup_context;
+      fac_inverse[l] <= pass_p4;
+      fac_scale[l] <= (pass == 3'd1);
+      if (pass_p4) begin
+        fac_exponent[l] <= 20'({setup_strip, 2'b00}) + 20'(l) + 20'(LANES * setup_slot);
+      end else begin
+        fac_exponent[l] <= 20'({setup_strip, 3'b000}) + 20'(l) + 20'(LANES * setup_slot);
       end
     end
   end
@@ -371,6 +373,12 @@ module gpa_seq #(
 
   assign step_last = index_last && (slot == slot_last) && stage_last;
   assign strip_last_frame = step_last && !next_step_valid;
+
+  // Alternate the factor contexts run by run
+  logic       run_context_next;
+  logic [8:0] runs_started;
+
+  assign run_context_next = runs_started[0];
 
   // Candidate frame, registered because the counters move only when a frame issues
   frame_t frame_next;
@@ -429,10 +437,6 @@ module gpa_seq #(
   logic hazard;
   logic hazard_q;
   logic run_blocked;
-  logic run_context_next;
-  logic [8:0] runs_started;
-
-  assign run_context_next = runs_started[0];
 
   function automatic logic writes_word(input frame_t entry, input logic [6:0] word);
     return (entry.word_a == word) || (entry.write_b && entry.word_b == word);
