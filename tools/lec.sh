@@ -16,15 +16,15 @@ echo "lec: writing the reference"
 gatesyn ref --top "$top" "${lib_args[@]}" --remove-port scan_out \
     --findings "$out/inputs/findings.txt" -o "$out/inputs/reference.v" "$@" > "$out/reference.log" 2>&1
 
-# Take the scan outputs off a copy of the netlist
+# Take the scan outputs off a copy of the netlist, keeping them as wires
 echo "lec: copying the netlist without scan_out"
-sed -e '/^ *assign scan_out\[/d' -e '/^ *output \[7:0\] scan_out;/d' "$netlist" \
-  | python3 -c '
+python3 -c '
 import re, sys
-text = sys.stdin.read()
+text = open(sys.argv[1]).read()
 text = re.sub(r",\s*scan_out\s*\)", ")", text, count=1)
 text = re.sub(r"\bscan_out\s*,\s*", "", text, count=1)
-sys.stdout.write(text)' > "$out/inputs/netlist.v"
+text = re.sub(r"^(\s*)output(\s*\[7:0\]\s*scan_out\s*;)", r"\1wire\2", text, count=1, flags=re.M)
+sys.stdout.write(text)' "$netlist" > "$out/inputs/netlist.v"
 rm -rf "$out/inputs/stages"
 cp -r "$stages" "$out/inputs/stages"
 

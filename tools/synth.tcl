@@ -22,6 +22,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep unit borders for the report by unit only
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy $::env(SYNTH_KEEP)
+}
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # Build for the core clock
