@@ -40,7 +40,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth floorplan place check-floorplan check-placed lec early ci picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec early ci picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -59,6 +59,17 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	@grep -h -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
 
 synth: $(SYNTH_NETLIST)
+
+# Cells by unit, from a second build that keeps the unit borders
+UNITS := gpa_strip gpa_stream gpa_twiddle gpa_lane gpa_seq gpa_regs gpa_link gpa_passthru gpa_reset_sync
+UNIT_DIR := $(BUILD)/synth_units
+cells-by-unit: $(SYNTH_DIR)/inputs.md5
+	mkdir -p $(UNIT_DIR)
+	SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(UNIT_DIR)/$(TOP).v SYNTH_REPORTS=$(UNIT_DIR)/reports SYNTH_STAGES=$(UNIT_DIR)/stages \
+	SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_KEEP="$(UNITS)" \
+	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
+	$(RUN) $(SYNTH) > $(UNIT_DIR)/synth.log 2>&1 || { tail -30 $(UNIT_DIR)/synth.log; exit 1; }
+	grep -E "^=== |cells$$" $(UNIT_DIR)/reports/cells.txt
 
 # Layout stages
 FLOW_ENV = FLOW_TOP=$(TOP) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)

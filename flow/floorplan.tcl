@@ -56,20 +56,25 @@ set die_width [expr {$core_width + 2 * $core_margin}]
 puts [format "floorplan: die %.3f x %.3f um, %.1f%% utilization of the die" \
     $die_width $die_height [expr {100 * ($macro_area + $cell_area) / ($die_width * $die_height)}]]
 
+# Keep the cell area with the floorplan for its check
+odb::dbDoubleProperty_create $block floorplan_cell_area $cell_area
+
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]] \
     -site $site
 source $platform/openRoad/make_tracks.tcl
 
-# Swap the clock gates to LVT
-# The clock gate wrapper names the RVT cell. Clock cells are LVT in this
-# design, and the two cells share their footprint and pins.
-set lvt_gate [$db findMaster ICGx2_ASAP7_75t_L]
+# Swap the wrappers' RVT cells to LVT
+# The clock gate and reset synchronizer wrappers name RVT cells. Clocks and
+# flops are LVT in this design, and each twin shares footprint and pins.
+set swapped 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "ICGx2_ASAP7_75t_R"} {
-        $inst swapMaster $lvt_gate
-    }
+    set name [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_R $name]} continue
+    $inst swapMaster [$db findMaster [string range $name 0 end-1]L]
+    incr swapped
 }
+puts "floorplan: $swapped wrapper cells swapped from RVT to LVT"
 
 # Find the macros by master and order them by index
 proc macros_of {master_name unit} {

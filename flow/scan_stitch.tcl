@@ -110,7 +110,38 @@ proc output_net {inst} {
     return $net
 }
 
+# Find the cell that drives a net
+proc port_driver {net} {
+    if {$net eq "NULL"} { return "" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# Remove the tie or buffer cells that the tied-off scan outputs leave unread
+proc drop_unread {net} {
+    while {$net ne "NULL"} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} { incr loads }
+        }
+        if {$loads || [llength [$net getBTerms]]} return
+        set driver [port_driver $net]
+        set next "NULL"
+        if {$driver ne ""} {
+            set input [$driver findITerm A]
+            if {$input ne "NULL"} { set next [$input getNet] }
+            odb::dbInst_destroy $driver
+        }
+        odb::dbNet_destroy $net
+        set net $next
+    }
+}
+
 # Stitch each chain from scan_in to scan_out
+# Each scan output keeps the port buffer that synthesis gave its tie-off,
+# now driven by the last flop of the chain.
 dict for {chain flops} $chains {
     set previous [port_net "scan_in\[$chain\]"]
     foreach entry $flops {
@@ -119,20 +150,22 @@ dict for {chain flops} $chains {
         set previous [output_net $inst]
     }
     set out [$block findBTerm "scan_out\[$chain\]"]
-    set old [$out getNet]
-    $out disconnect
-    $out connect $previous
-    if {$old ne "NULL"} {
-        foreach iterm [$old getITerms] {
-            set inst [$iterm getInst]
-            if {[[$inst getMaster] getName] in {TIELOx1_ASAP7_75t_L TIELOx1_ASAP7_75t_SL}} {
-                odb::dbInst_destroy $inst
-            }
-        }
-        if {[llength [$old getITerms]] == 0 && [llength [$old getBTerms]] == 0} {
-            odb::dbNet_destroy $old
-        }
+    set driver [port_driver [$out getNet]]
+    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set input [$driver findITerm A]
+        set constant [$input getNet]
+        $input disconnect
+        $input connect $previous
+    } else {
+        set constant [$out getNet]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+        set port_side [odb::dbNet_create $block "scan_out_$chain"]
+        $out disconnect
+        $out connect $port_side
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $port_side
     }
+    drop_unread $constant
     set length 0.0
     set start [lindex $flops 0]
     foreach entry [lrange $flops 1 end] {

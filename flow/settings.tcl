@@ -58,9 +58,6 @@ set scan_swap {
     DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
     DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
     DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
-    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_L
-    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_L
-    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_L
 }
 set scan_first_stage_pattern {*stage1*}
 
@@ -68,4 +65,4 @@ set scan_first_stage_pattern {*stage1*}
 set place_density 0.60
 set max_fanout 24
 set hold_margin 0.0
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* ICG*_SL *_ASAP7_75t_R}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL *_ASAP7_75t_R}

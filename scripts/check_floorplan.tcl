@@ -46,18 +46,20 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
 }
+set cell_area [[odb::dbDoubleProperty_find $block floorplan_cell_area] getValue]
 if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
-    set cell_area $::env(FLOORPLAN_CELL_AREA)
+    set synth_area $::env(FLOORPLAN_CELL_AREA)
 } else {
     set report [open $::env(CHECK_SYNTH_AREA)]
     set text [read $report]
     close $report
     if {![regexp {area\s+([0-9.]+)} $text -> total]} { error "check: no area in $::env(CHECK_SYNTH_AREA)" }
-    set cell_area [expr {$total - $macro_area}]
+    set synth_area [expr {$total - $macro_area}]
 }
 set start [expr {($macro_area + $cell_area) / ($die_width * $die_height)}]
-result utilization [expr {abs($start - $utilization) <= 0.01 && $utilization == 0.52}] \
-    [format "%.1f%% at the start, settings %.0f%%" [expr {100 * $start}] [expr {100 * $utilization}]]
+result utilization [expr {abs($start - $utilization) <= 0.01 && $utilization == 0.52 && abs($cell_area - $synth_area) <= 0.05 * $synth_area}] \
+    [format "%.1f%% at the start, settings %.0f%%, %.0f um2 of cells against %.0f from synthesis" \
+        [expr {100 * $start}] [expr {100 * $utilization}] $cell_area $synth_area]
 
 # Find the macros
 set banks {}
