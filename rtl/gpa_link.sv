@@ -238,7 +238,7 @@ module gpa_link (
   end
 
   // Report the link busy to the fabric
-  // The drain keeps it high three cycles past the done toggle, so the fabric sees the toggle first.
+  // The drain keeps it high at least four cycles past the done toggle, so the fabric sees the toggle first.
   always_ff @(posedge clk) begin
     core_busy <= quiet || state != IDLE || busy;
   end
