@@ -65,7 +65,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=regs",
+      "+test=reset_core",
+      "+test=reset_fabric",
+      "+test=resets_random",
+      "+test=axi_errors",
+      "+test=axi_backpressure",
+      "+test=r_extremes",
+      "+test=k128"
     ]
   },
   "spec": "doc/spec.rst",
