@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {\$_(DFF|SDFF)} $name] || [string match *_DFF_* $name]} {
         set unit top
     } else {
-        set unit layout
+        set unit unnamed
     }
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     dict incr units "$unit $kind"
