@@ -224,6 +224,7 @@ module gpa_seq #(
         pass_begin <= 1'b1;
         pass <= 3'd1;
       end
+      finishing <= 1'b0;
       if (active && pass_complete) begin
         if (pass == 3'd5) begin
           active <= 1'b0;
@@ -237,7 +238,6 @@ module gpa_seq #(
       // Let a late error response of the last store reach the flag before done
       finish_wait <= finishing;
       if (finish_wait) begin
-        finishing <= 1'b0;
         done <= 1'b1;
         done_error <= axi_error;
       end
