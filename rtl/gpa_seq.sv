@@ -52,6 +52,7 @@ module gpa_seq #(
 
   import gpa_pkg::FAC_LATENCY;
   import gpa_pkg::FAC_SETUP_CYCLES;
+  import gpa_pkg::TW_LATENCY;
 
   localparam logic [1:0] OP_DIT = 2'd0;
   localparam logic [1:0] OP_DIF = 2'd1;
@@ -64,12 +65,15 @@ module gpa_seq #(
   localparam logic [1:0] STEP_DIT = 2'd2;
   localparam logic [1:0] STEP_FACTOR = 2'd3;
 
-  // Frame phases of the decision, the B read, the writes and the factor run
+  // Frame phases in which the decision, the B read, the writes, the first twiddle request and the
+  // factor run are registered; each appears at the port one cycle later. Both twiddle latencies
+  // must be 6 or less, so that the first value meets operand cycle 7 of the frame.
   localparam logic [2:0] PHASE_DECIDE = 3'd7;
   localparam logic [2:0] PHASE_READ_B = 3'd0;
   localparam logic [2:0] PHASE_WRITE_A = 3'd4;
   localparam logic [2:0] PHASE_WRITE_B = 3'd5;
-  localparam logic [2:0] PHASE_RUN = 3'(7 - FAC_LATENCY - 1);
+  localparam logic [2:0] PHASE_TWIDDLE = 3'(6 - TW_LATENCY);
+  localparam logic [2:0] PHASE_RUN = 3'(6 - FAC_LATENCY);
 
   // Cycles from the decision of a strip's last frame until its last write is in the banks
   localparam int DRAIN_CYCLES = 22;
@@ -642,12 +646,12 @@ module gpa_seq #(
   logic [9:0] twiddle_position;
 
   always_comb begin
-    if (frame_phase >= 3'd3) begin
+    if (frame_phase >= PHASE_TWIDDLE) begin
       twiddle_frame = current;
     end else begin
       twiddle_frame = previous;
     end
-    twiddle_index = frame_phase - 3'd3;
+    twiddle_index = frame_phase - PHASE_TWIDDLE;
     case (twiddle_frame.span)
       2'd1:    twiddle_low = {1'b0, twiddle_index[1:0]};
       2'd2:    twiddle_low = {twiddle_index[1], 1'b0, twiddle_index[0]};
