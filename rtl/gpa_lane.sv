@@ -105,30 +105,30 @@ module gpa_lane (
   assign load_words = (load_span == SPAN_WORDS) || load_op[1];
 
   // Count the eight operand cycles of a frame
-  logic       e_valid;
-  logic [1:0] e_op;
-  logic [1:0] e_span;
-  logic       e_words;
-  logic [2:0] e_count;
+  logic       operand_valid;
+  logic [1:0] operand_op;
+  logic [1:0] operand_span;
+  logic       operand_words;
+  logic [2:0] operand_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      e_valid <= 1'b0;
-      e_count <= '0;
+      operand_valid <= 1'b0;
+      operand_count <= '0;
     end else if (load_a) begin
-      e_valid <= 1'b1;
-      e_count <= '0;
-    end else if (e_count == 3'd7) begin
-      e_valid <= 1'b0;
+      operand_valid <= 1'b1;
+      operand_count <= '0;
+    end else if (operand_count == 3'd7) begin
+      operand_valid <= 1'b0;
     end else begin
-      e_count <= e_count + 3'd1;
+      operand_count <= operand_count + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (load_a) begin
-      e_op <= load_op;
-      e_span <= load_span;
+      operand_op <= load_op;
+      operand_span <= load_span;
     end
   end
 
@@ -143,40 +143,40 @@ module gpa_lane (
     end
   end
 
-  assign e_words = (e_span == SPAN_WORDS) || e_op[1];
+  assign operand_words = (operand_span == SPAN_WORDS) || operand_op[1];
 
   // Count the eight result cycles, six cycles behind
-  logic       g_valid;
-  logic [1:0] g_op;
-  logic [1:0] g_span;
-  logic [2:0] g_count;
-  logic       a_done;
-  logic       b_done;
+  logic       result_valid;
+  logic [1:0] result_op;
+  logic [1:0] result_span;
+  logic [2:0] result_count;
+  logic       word_a_done;
+  logic       word_b_done;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      g_valid <= 1'b0;
-      g_count <= '0;
-      a_done <= 1'b0;
-      b_done <= 1'b0;
+      result_valid <= 1'b0;
+      result_count <= '0;
+      word_a_done <= 1'b0;
+      word_b_done <= 1'b0;
     end else begin
-      if (e_valid && e_count == 3'd5) begin
-        g_valid <= 1'b1;
-        g_count <= '0;
-      end else if (g_count == 3'd7) begin
-        g_valid <= 1'b0;
+      if (operand_valid && operand_count == 3'd5) begin
+        result_valid <= 1'b1;
+        result_count <= '0;
+      end else if (result_count == 3'd7) begin
+        result_valid <= 1'b0;
       end else begin
-        g_count <= g_count + 3'd1;
+        result_count <= result_count + 3'd1;
       end
-      a_done <= g_valid && g_count == 3'd7;
-      b_done <= a_done;
+      word_a_done <= result_valid && result_count == 3'd7;
+      word_b_done <= word_a_done;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (e_valid && e_count == 3'd5) begin
-      g_op <= e_op;
-      g_span <= e_span;
+    if (operand_valid && operand_count == 3'd5) begin
+      result_op <= operand_op;
+      result_span <= operand_span;
     end
   end
 
@@ -195,10 +195,10 @@ module gpa_lane (
   logic [22:0] x_word [8];
   logic [22:0] y_word [8];
   logic [2:0]  load_distance;
-  logic [2:0]  e_distance;
+  logic [2:0]  operand_distance;
 
   assign load_distance = span_distance(load_span);
-  assign e_distance = span_distance(e_span);
+  assign operand_distance = span_distance(operand_span);
 
   always_ff @(posedge gclk) begin
     if (load_a) begin
@@ -212,16 +212,16 @@ module gpa_lane (
           y_word[m] <= operand_q[low_position(load_span, 2'(m)) + load_distance];
         end
       end
-    end else if (e_valid && e_count == 3'd0 && !e_words) begin
+    end else if (operand_valid && operand_count == 3'd0 && !operand_words) begin
       for (int i = 0; i < 3; i++) begin
         x_word[i] <= x_word[i+1];
         y_word[i] <= y_word[i+1];
       end
       for (int m = 0; m < 4; m++) begin
-        x_word[3+m] <= operand_q[low_position(e_span, 2'(m))];
-        y_word[3+m] <= operand_q[low_position(e_span, 2'(m)) + e_distance];
+        x_word[3+m] <= operand_q[low_position(operand_span, 2'(m))];
+        y_word[3+m] <= operand_q[low_position(operand_span, 2'(m)) + operand_distance];
       end
-    end else if (e_valid && e_count == 3'd0) begin
+    end else if (operand_valid && operand_count == 3'd0) begin
       for (int i = 0; i < 7; i++) begin
         x_word[i] <= x_word[i+1];
         y_word[i] <= operand_q[i+1];
@@ -247,7 +247,7 @@ module gpa_lane (
   logic [22:0] pass_q;
 
   always_ff @(posedge gclk) begin
-    case (e_op)
+    case (operand_op)
       OP_DIT: begin
         mul_a_q <= y_operand;
         mul_b_q <= tw_value;
@@ -297,7 +297,7 @@ module gpa_lane (
   assign upper = pass_delay_q[4];
 
   always_comb begin
-    case (g_op)
+    case (result_op)
       OP_DIT: begin
         x_result = add_mod(upper, product);
         y_result = sub_mod(upper, product);
@@ -317,28 +317,28 @@ module gpa_lane (
   logic [22:0] out_a [8];
   logic [22:0] out_b [8];
   logic [22:0] hold_b [8];
-  logic [2:0]  g_low;
-  logic [2:0]  g_high;
-  logic        g_words;
-  logic        g_second;
+  logic [2:0]  result_low;
+  logic [2:0]  result_high;
+  logic        result_words;
+  logic        result_second;
 
-  assign g_words = (g_span == SPAN_WORDS) || g_op[1];
-  assign g_second = g_count[2];
-  assign g_low = low_position(g_span, g_count[1:0]);
-  assign g_high = g_low + span_distance(g_span);
+  assign result_words = (result_span == SPAN_WORDS) || result_op[1];
+  assign result_second = result_count[2];
+  assign result_low = low_position(result_span, result_count[1:0]);
+  assign result_high = result_low + span_distance(result_span);
 
   always_ff @(posedge gclk) begin
     for (int i = 0; i < 8; i++) begin
-      if (g_valid && g_words && g_count == 3'(i)) begin
+      if (result_valid && result_words && result_count == 3'(i)) begin
         out_a[i] <= x_result;
         out_b[i] <= y_result;
-      end else if (g_valid && !g_words && !g_second && g_low == 3'(i)) begin
+      end else if (result_valid && !result_words && !result_second && result_low == 3'(i)) begin
         out_a[i] <= x_result;
-      end else if (g_valid && !g_words && !g_second && g_high == 3'(i)) begin
+      end else if (result_valid && !result_words && !result_second && result_high == 3'(i)) begin
         out_a[i] <= y_result;
-      end else if (g_valid && !g_words && g_second && g_low == 3'(i)) begin
+      end else if (result_valid && !result_words && result_second && result_low == 3'(i)) begin
         out_b[i] <= x_result;
-      end else if (g_valid && !g_words && g_second && g_high == 3'(i)) begin
+      end else if (result_valid && !result_words && result_second && result_high == 3'(i)) begin
         out_b[i] <= y_result;
       end
     end
@@ -346,7 +346,7 @@ module gpa_lane (
 
   // Hold word B while the next frame's results arrive
   always_ff @(posedge gclk) begin
-    if (a_done) begin
+    if (word_a_done) begin
       hold_b <= out_b;
     end
   end
@@ -354,7 +354,7 @@ module gpa_lane (
   // Present A' in write cycle 21 and B' in cycle 22
   always_comb begin
     for (int i = 0; i < 8; i++) begin
-      wdata[23*i +: 23] = b_done ? hold_b[i] : out_a[i];
+      wdata[23*i +: 23] = word_b_done ? hold_b[i] : out_a[i];
     end
   end
 
