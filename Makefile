@@ -20,16 +20,13 @@ FUNC_SDC := constraints/gdynia_pa_func.sdc
 SHIFT_SDC := constraints/gdynia_pa_shift.sdc
 
 # Libraries at the slow corner
-# The clock gate wrapper names an RVT cell, so the RVT sequential view is read
-# for it alone and every other RVT cell stays barred.
 VT_KINDS := AO INVBUF OA SIMPLE
 SLOW_LIBS := $(LIBRARY)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
   $(foreach kind,$(VT_KINDS),$(wildcard $(LIBRARY)/asap7sc7p5t_$(kind)_LVT_SS_nldm_2*.lib.gz)) \
   $(LIBRARY)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
-  $(foreach kind,$(VT_KINDS),$(wildcard $(LIBRARY)/asap7sc7p5t_$(kind)_SLVT_SS_nldm_2*.lib.gz)) \
-  $(LIBRARY)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
+  $(foreach kind,$(VT_KINDS),$(wildcard $(LIBRARY)/asap7sc7p5t_$(kind)_SLVT_SS_nldm_2*.lib.gz))
 MACRO_LIBS := $(LIBRARY)/fakeram7_256x256.lib $(LIBRARY)/fakeram7_64x256.lib $(LIBRARY)/fakeregfile_128x64.lib
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_L ICG*_SL DFFHQx4* DFFLQ* DFF*_SL DHL*_SL DLL*_SL *_ASAP7_75t_R
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*_SL DFFHQx4* DFFLQ* DFF*_SL DHL*_SL DLL*_SL *_ASAP7_75t_R
 
 # Content stamps
 # A stamp is rewritten only when the content of its inputs changes, so a stage

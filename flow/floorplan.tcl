@@ -64,18 +64,6 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
     -site $site
 source $platform/openRoad/make_tracks.tcl
 
-# Swap the wrappers' RVT cells to LVT
-# The clock gate and reset synchronizer wrappers name RVT cells. Clocks and
-# flops are LVT in this design, and each twin shares footprint and pins.
-set swapped 0
-foreach inst [$block getInsts] {
-    set name [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_R $name]} continue
-    $inst swapMaster [$db findMaster [string range $name 0 end-1]L]
-    incr swapped
-}
-puts "floorplan: $swapped wrapper cells swapped from RVT to LVT"
-
 # Find the macros by master and order them by index
 proc macros_of {master_name unit} {
     global block

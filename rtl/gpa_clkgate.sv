@@ -7,7 +7,7 @@ module gpa_clkgate (
 );
 
   // The test input keeps the gate open through scan
-  ICGx2_ASAP7_75t_R u_icg (
+  ICGx2_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),
     .SE   (scan_mode),

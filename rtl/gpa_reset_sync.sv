@@ -9,7 +9,7 @@ module gpa_reset_sync (
 
   // Assert at once, release after two edges
   // The cells have only an inverted output, so the first stage is set and the second reset by the pin.
-  DFFASRHQNx1_ASAP7_75t_R u_stage1 (
+  DFFASRHQNx1_ASAP7_75t_L u_stage1 (
     .CLK    (clk),
     .D      (1'b0),
     .SETN   (reset_n),
@@ -17,7 +17,7 @@ module gpa_reset_sync (
     .QN     (stage1_qn)
   );
 
-  DFFASRHQNx1_ASAP7_75t_R u_stage2 (
+  DFFASRHQNx1_ASAP7_75t_L u_stage2 (
     .CLK    (clk),
     .D      (stage1_qn),
     .SETN   (1'b1),
