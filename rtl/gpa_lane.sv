@@ -132,17 +132,6 @@ module gpa_lane (
     end
   end
 
-  // Take y of the first butterfly straight from the station while word B arrives
-  logic y_bypass;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      y_bypass <= 1'b0;
-    end else begin
-      y_bypass <= load_a && load_words;
-    end
-  end
-
   assign operand_words = (operand_span == SPAN_WORDS) || operand_op[1];
 
   // Count the eight result cycles, six cycles behind
@@ -191,7 +180,9 @@ module gpa_lane (
 
   // Stage the two words as operand shift registers
   // A word-distance frame feeds x from word A and y from word B; an in-word frame feeds the lower
-  // and upper positions of each butterfly, word A first and word B three shifts later.
+  // and upper positions of each butterfly, word A first and word B three shifts later. The first y
+  // of a word-distance frame is taken from the crossbar output beside the operand station, so that
+  // operand cycle 7 needs no bypass.
   logic [22:0] x_word [8];
   logic [22:0] y_word [8];
   logic [2:0]  load_distance;
@@ -206,6 +197,7 @@ module gpa_lane (
         for (int i = 0; i < 8; i++) begin
           x_word[i] <= operand_q[i];
         end
+        y_word[0] <= rdata[22:0];
       end else begin
         for (int m = 0; m < 4; m++) begin
           x_word[m] <= operand_q[low_position(load_span, 2'(m))];
@@ -239,7 +231,7 @@ module gpa_lane (
   logic [22:0] y_operand;
 
   assign x_operand = x_word[0];
-  assign y_operand = y_bypass ? operand_q[0] : y_word[0];
+  assign y_operand = y_word[0];
 
   // Form the multiplier inputs
   logic [22:0] mul_a_q;
