@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec early ci picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec early ci ci-function ci-model ci-units ci-flow units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -117,7 +117,6 @@ early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/6_detail_place.def
 
 # Flow through placement with its checks
-ci: check-placed check-floorplan lec early
 
 # Layout picture from the DEF
 picture: $(PLACED)
@@ -129,3 +128,34 @@ model:
 
 sim:
 	$(SIM) -f tb/files.f --top gpa_tb --seed 1
+
+# Unit testbenches
+UNIT_BENCHES := mulmod strip cornerturn
+UNIT_FILES_mulmod := rtl/gpa_pkg.sv rtl/gpa_mulmod.sv
+UNIT_FILES_strip := rtl/gpa_pkg.sv rtl/gpa_bank.sv rtl/gpa_strip.sv tb/models/fakeram7_256x256.sv
+UNIT_FILES_cornerturn := rtl/gpa_pkg.sv rtl/gpa_rowbuf.sv rtl/gpa_cornerturn.sv tb/models/fakeregfile_128x64.sv
+UNIT_DIR := $(BUILD)/units
+
+units: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%:
+	@mkdir -p $(UNIT_DIR)
+	@echo "units: gpa_$*_tb"
+	@$(SIM) $(UNIT_FILES_$*) tests/gpa_$*_tb.sv --top gpa_$*_tb --seed 1 > $(UNIT_DIR)/$*.log 2>&1; tail -2 $(UNIT_DIR)/$*.log
+	@tail -1 $(UNIT_DIR)/$*.log | grep -qx "BENCH PASS"
+
+# Continuous integration
+# Each part below is a step of scripts/ci.sh, which runs them all and counts
+# the passed and failed ones.
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+
+ci-model:
+	python3 model/gpa_model.py selftest
+
+ci-units: units
+
+ci-flow: check-placed check-floorplan lec early
+
+ci:
+	scripts/ci.sh
