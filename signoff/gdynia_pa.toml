@@ -29,3 +29,47 @@ sdc = ["constraints/gdynia_pa_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/gdynia_pa_shift.sdc"]
+
+# Port drivers and loads in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 4
+
+# Scan ports in functional mode, a fifth of each clock's period
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.19]
+output_ns = [0.0, 0.19]
+
+# Scan ports in shift, 30% of the 5 ns period
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 1.5]
+output_ns = [0.0, 1.5]
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = "axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.38]
+output_ns = [0.0, 0.38]
+
+[[timing.port]]
+name = "pt_*"
+modes = ["shift"]
+input_ns = [0.0, 0.425]
+output_ns = [0.0, 0.425]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 1.0]
