@@ -134,15 +134,15 @@ UNIT_BENCHES := mulmod strip cornerturn
 UNIT_FILES_mulmod := rtl/gpa_pkg.sv rtl/gpa_mulmod.sv
 UNIT_FILES_strip := rtl/gpa_pkg.sv rtl/gpa_bank.sv rtl/gpa_strip.sv tb/models/fakeram7_256x256.sv
 UNIT_FILES_cornerturn := rtl/gpa_pkg.sv rtl/gpa_rowbuf.sv rtl/gpa_cornerturn.sv tb/models/fakeregfile_128x64.sv
-UNIT_DIR := $(BUILD)/units
+UNIT_BENCH_DIR := $(BUILD)/units
 
 units: $(addprefix unit-,$(UNIT_BENCHES))
 
 unit-%:
-	@mkdir -p $(UNIT_DIR)
+	@mkdir -p $(UNIT_BENCH_DIR)
 	@echo "units: gpa_$*_tb"
-	@$(SIM) $(UNIT_FILES_$*) tests/gpa_$*_tb.sv --top gpa_$*_tb --seed 1 > $(UNIT_DIR)/$*.log 2>&1; tail -2 $(UNIT_DIR)/$*.log
-	@tail -1 $(UNIT_DIR)/$*.log | grep -qx "BENCH PASS"
+	@$(SIM) $(UNIT_FILES_$*) tests/gpa_$*_tb.sv --top gpa_$*_tb --seed 1 > $(UNIT_BENCH_DIR)/$*.log 2>&1; tail -2 $(UNIT_BENCH_DIR)/$*.log
+	@tail -1 $(UNIT_BENCH_DIR)/$*.log | grep -qx "BENCH PASS"
 
 # Continuous integration
 # Each part below is a step of scripts/ci.sh, which runs them all and counts
