@@ -14,8 +14,14 @@ foreach library $::env(SYNTH_LIBS) {
 # Bar cells without a scan twin and the fractional drives
 set_dont_use $::env(SYNTH_DONT_USE)
 
-# Read the design
-read_rtl -top $top {*}$::env(SYNTH_SOURCES)
+# Read the design, with the sizing parameter of a trial if one is given
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+    foreach parameter $::env(SYNTH_PARAMETERS) {
+        lappend parameters -parameter $parameter
+    }
+}
+read_rtl -top $top {*}$parameters {*}$::env(SYNTH_SOURCES)
 
 # Keep every register of the text, so that the RTL check can pair them
 set_register_policy keep
