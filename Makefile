@@ -59,10 +59,11 @@ synth: $(SYNTH_NETLIST)
 
 # Cells by unit, from a second build that keeps the unit borders
 UNITS := gpa_strip gpa_stream gpa_twiddle gpa_lane gpa_seq gpa_regs gpa_link gpa_passthru gpa_reset_sync
-UNIT_DIR := $(BUILD)/synth_units
+LANES ?= 4
+UNIT_DIR := $(BUILD)/synth_units_lanes$(LANES)
 cells-by-unit: $(SYNTH_DIR)/inputs.md5
 	mkdir -p $(UNIT_DIR)
-	SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(UNIT_DIR)/$(TOP).v SYNTH_REPORTS=$(UNIT_DIR)/reports SYNTH_STAGES=$(UNIT_DIR)/stages \
+	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(UNIT_DIR)/$(TOP).v SYNTH_REPORTS=$(UNIT_DIR)/reports SYNTH_STAGES=$(UNIT_DIR)/stages \
 	SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_KEEP="$(UNITS)" \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(RUN) $(SYNTH) > $(UNIT_DIR)/synth.log 2>&1 || { tail -30 $(UNIT_DIR)/synth.log; exit 1; }
