@@ -66,3 +66,28 @@ set place_density 0.60
 set max_fanout 24
 set hold_margin 0.0
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL *_ASAP7_75t_R}
+
+# Back end, from the clock tree to the finished layout
+
+# Clock tree
+# Clock wires are estimated as M5, where the trunks run, because the
+# platform's blended clock value is about 2.7 times M5's resistance.
+set cts_wire_layer M5
+set cts_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_root_buffer BUFx24_ASAP7_75t_L
+set cts_max_slew 45
+set cts_max_skew 30
+set cts_cluster_size 24
+set cts_cluster_diameter 30
+set macro_clock_pins {clk rclk wclk}
+
+# Repair after the tree
+set setup_repair_margin 10
+set hold_repair_margin 15
+
+# Routing
+set route_layer_adjustment 0.25
+set route_time_limit 3600
+
+# Finish
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

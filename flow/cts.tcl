@@ -1,0 +1,140 @@
+# Clock tree
+
+source [file dirname [info script]]/load.tcl
+
+# Read the placed design at the slow and fast corners
+define_corners slow fast
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+foreach lib $::env(FLOW_LIBS) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(FLOW_FAST_LIBS) {
+    read_liberty -corner fast $lib
+}
+read_db $::env(FLOW_INPUT)
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max
+set_wire_rc -clock -layer $cts_wire_layer
+
+set block [ord::get_db_block]
+
+# Check that a clock net reaches the clock port through buffers alone
+proc ungated {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {[llength [$net getBTerms]]} { return 1 }
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Take the macro clock pins off the clock net
+# The tree builder would give the macros a tree of their own, clocked well
+# before the registers around them. The pins are hung on the register tree
+# once it is built.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach clock_pin $macro_clock_pins {
+        set iterm [$inst findITerm $clock_pin]
+        if {$iterm eq "NULL"} continue
+        lappend macro_pins $iterm
+        $iterm disconnect
+    }
+}
+puts "clock tree: [llength $macro_pins] macro clock pins held off the tree"
+
+# Build the trees
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+    -max_slew $cts_max_slew -max_skew $cts_max_skew \
+    -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
+
+# Collect the ungated leaf nets with their drivers' places
+set leaves {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [dict exists $leaves $net]} continue
+    if {![ungated $net]} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set leaves $net [[$iterm getInst] getLocation] }
+    }
+}
+
+# Find the ungated leaf whose driver stands nearest a pin
+proc nearest_leaf {iterm} {
+    global leaves
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    dict for {net place} $leaves {
+        lassign $place leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Hang each macro clock pin beside its nearest leaf
+# A copy of the leaf buffer, fed from the same parent and placed beside it,
+# gives the macro the arrival of the stations at its pin face. The pin wired
+# to the leaf itself would slow that leaf's registers too, and a copy placed
+# at or halfway to the pin stretches the parent net and delays its siblings.
+set index 0
+foreach iterm $macro_pins {
+    set leaf [nearest_leaf $iterm]
+    foreach other [$leaf getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lassign [$driver getLocation] x y
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set distance [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / [$block getDefUnits]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "clock tree: %s/%s beside %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $distance]
+    incr index
+}
+global_connect
+
+# Legalize the tree buffers
+detailed_placement
+
+# Read the constraints again against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup -setup_margin $setup_repair_margin
+repair_timing -hold -hold_margin $hold_repair_margin
+detailed_placement
+check_placement
+
+# Report timing after the tree
+estimate_parasitics -placement
+source [file dirname [info script]]/../scripts/report_stage.tcl
+report_stage [file dirname $::env(FLOW_OUTPUT)]/reports
+
+# Save the design with its tree
+write_db $::env(FLOW_OUTPUT)
+puts "clock tree: wrote $::env(FLOW_OUTPUT)"
