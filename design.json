@@ -73,7 +73,8 @@
       "+test=axi_errors",
       "+test=axi_backpressure",
       "+test=r_extremes",
-      "+test=k128"
+      "+test=k128",
+      "+test=k256"
     ]
   },
   "spec": "doc/spec.rst",

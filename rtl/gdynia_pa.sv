@@ -1,6 +1,6 @@
 // Gdynia-PA privacy-amplification engine
 module gdynia_pa #(
-  parameter int LANES = 4
+  parameter int LANES = 2
 ) (
   // Clocks and resets
   input  logic         clk,
