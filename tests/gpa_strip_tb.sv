@@ -317,7 +317,7 @@ module gpa_strip_tb;
       repeat (200) @(posedge clk);
       send_conflict();
       repeat (10) @(posedge clk);
-      $display("ERROR the double-booked bank was not flagged by the strip");
+      $display("double-booked access sent: the strip's assertion must be reported above, and the run never passes");
       $display("BENCH FAIL");
       $finish;
     end
