@@ -86,7 +86,15 @@ set setup_repair_margin 10
 set hold_repair_margin 15
 
 # Routing
-set route_layer_adjustment 0.25
+# M2 and M3 keep a quarter of their tracks for cell pin access. Above them
+# no cell has pins and M6 is the only west-east layer over the banks, so no
+# reserve is kept. At a quarter on every layer, 702 gcell edges around the row
+# buffers and in the bank gap overflowed, and at a tenth above M3 still 34.
+set route_layer_adjustments {M2 0.25 M3 0.25 M4 0 M5 0 M6 0 M7 0}
+# Up to six M2 edges in the strip under row buffer 3 stay one track over,
+# because the AXI pins stand about 0.1 um apart beside it. The router sees
+# free tracks there. The count is held to this until the pins are spread.
+set route_max_overflow 6
 set route_time_limit 3600
 
 # Finish
