@@ -14,5 +14,8 @@ PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 # Simulation
 SIM = poppy sim
 
+# Gate-level simulation with the cells' zero-delay function only
+SIM_GATES = poppy sim -nospecify
+
 # Equivalence
 LEC = tools/lec.sh
