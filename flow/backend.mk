@@ -1,6 +1,6 @@
 # Back-end stages
 
-.PHONY: cts route eco finish gds views signoff clock-report layout-picture
+.PHONY: cts route eco finish gds views signoff signoff-command signoff-clock clock-report layout-picture
 
 # Libraries at the fast and typical corners
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -50,3 +50,66 @@ CLOCK_REPORT_ODB ?= $(CTS_ODB)
 clock-report: $(CLOCK_REPORT_ODB)
 	$(BACKEND_ENV) CHECK_ODB=$(CLOCK_REPORT_ODB) $(RUN) $(PNR) scripts/report_clock_tree.tcl 2>&1 \
 	| grep "^clock report:" | tee $(dir $(CLOCK_REPORT_ODB))clock_report.txt
+
+# Layout stream
+STREAM_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram7_256x256.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+STREAM_GDS = $(foreach vt,L SL R,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+BLACK_BOXES := fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64
+
+$(FINAL_GDS): $(FINAL_ODB) scripts/stream_gds.py
+	$(RUN) $(PYTHON_EXE) scripts/stream_gds.py --def $(FINAL_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(STREAM_LEFS) --gds $(STREAM_GDS) --black-box $(BLACK_BOXES) --top $(TOP) --out $@ \
+	  > $(FINISH_DIR)/stream.log 2>&1 || { tail -20 $(FINISH_DIR)/stream.log; exit 1; }
+
+gds: $(FINAL_GDS)
+
+# Hand-off views, one session a corner
+# The views' constraints leave out the port drivers, which the timing model
+# would otherwise count into every arc.
+VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_views.sdc
+VIEW_CORNERS := ss tt ff
+VIEW_LIBS_ss = $(SLOW_LIBS)
+VIEW_LIBS_tt = $(TYPICAL_LIBS)
+VIEW_LIBS_ff = $(FAST_LIBS)
+
+$(VIEWS_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(VIEWS_SDC) flow/views.tcl
+	$(FLOW_ENV) FLOW_LIBS="$(VIEW_LIBS_$*) $(MACRO_LIBS)" FLOW_SDC=$(VIEWS_SDC) FLOW_INPUT=$(FINAL_ODB) \
+	VIEW_CORNER=$* VIEW_DIR=$(VIEWS_DIR) $(RUN) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+
+# Picture of the routed layout
+LAYOUT_PNG := doc/layout.png
+layout-picture: $(FINAL_ODB)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_PNG) $(RUN) $(PICTURE) scripts/draw_routed.tcl
+	@ls -l $(LAYOUT_PNG)
+
+# Full sign-off from a clean checkout
+# Every stage is rebuilt on a content change, then the sign-off command runs
+# in full and the project's own checks after it. Each records its status, so
+# that all of them run, and the target fails if any of them failed.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_STATUS := $(BUILD)/signoff_full.status
+CLOCK_STATUS := $(FINISH_DIR)/clock_report.status
+
+signoff-command: $(FINAL_GDS) views
+	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff_full.log; \
+	echo $$? > $(SIGNOFF_STATUS)
+
+signoff-clock: $(FINAL_ODB)
+	$(BACKEND_ENV) CHECK_ODB=$(FINAL_ODB) $(RUN) $(PNR) scripts/report_clock_tree.tcl 2>&1 \
+	| grep "^clock report:" | tee $(FINISH_DIR)/clock_report.txt; echo $$? > $(CLOCK_STATUS)
+
+signoff: signoff-command signoff-clock check-floorplan check-placed
+	@failed=0; \
+	for status in $(SIGNOFF_STATUS) $(CLOCK_STATUS); do [ "$$(cat $$status)" = 0 ] || { echo "signoff: $$status is $$(cat $$status)"; failed=1; }; done; \
+	if grep -h "check: FAIL" $(PLACE_DIR)/check_floorplan.txt $(PLACE_DIR)/check_placed.txt; then failed=1; fi; \
+	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log; \
+	exit $$failed

@@ -1,0 +1,36 @@
+# Hand-off views at one corner
+
+source [file dirname [info script]]/load.tcl
+
+# Read the finished design at this corner alone
+# With several corners in one session every timing model would get the slow
+# clock-to-output, which hides hold at the top.
+read_kit
+read_db $::env(FLOW_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+source $platform/setRC.tcl
+set_propagated_clock [all_clocks]
+
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEW_DIR)
+set name $::env(FLOW_TOP)
+file mkdir $views
+
+# Extract the wires and keep them for this corner
+# The kit has one set of extraction rules, so the files differ only in name.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $views/${name}_$corner.spef
+read_spef $views/${name}_$corner.spef
+
+# Write the timing model
+write_timing_model -library_name ${name}_$corner $views/${name}_$corner.lib
+puts "views: wrote $views/${name}_$corner.lib"
+
+# Write the abstract, netlist and constraints once, with the slow corner
+if {$corner eq "ss"} {
+    write_abstract_lef -bloat_occupied_layers $views/$name.lef
+    write_verilog -remove_cells $fill_cells $views/$name.v
+    write_sdc $views/$name.sdc
+    puts "views: wrote $views/$name.lef, $name.v and $name.sdc"
+}
