@@ -3,9 +3,9 @@ Gdynia-PA interface
 ==========================
 
 This document gives what is seen at the ports and registers of ``gdynia_pa``. The top module has one
-parameter, LANES (4). Budgets are the external input or output delay, from the specification's
-limits. Every ``axi_*`` and ``pt_*`` port is timed on ``clk``, and every ``ahb_*`` port and ``irq`` on
-``hclk``.
+parameter, LANES, which is 2 and changes only the block's speed and size. Budgets are the external
+input or output delay, from the specification's limits. Every ``axi_*`` and ``pt_*`` port is timed on
+``clk``, and every ``ahb_*`` port and ``irq`` on ``hclk``.
 
 Ports
 =====
@@ -40,32 +40,29 @@ AXI4 master (south edge, 380 ps in and out)
    Port              Dir  Width  Function
    ================  ===  =====  =========================================================
    ``axi_awaddr``    out  40     write address, bits 4:0 always 0
-   ``axi_awlen``     out  8      beats - 1
+   ``axi_awlen``     out  8      beats - 1, at most 7
    ``axi_awvalid``   out  1
    ``axi_awready``   in   1
    ``axi_wdata``     out  256    eight residues or 32 bytes, byte 0 in bits 7:0
-   ``axi_wstrb``     out  32     byte enables; partial only for P5's output bytes
+   ``axi_wstrb``     out  32     all ones, or one-hot for P5's output bytes
    ``axi_wlast``     out  1
    ``axi_wvalid``    out  1
    ``axi_wready``    in   1
    ``axi_bresp``     in   2      anything but OKAY (0) sets AXI_ERROR for the block
    ``axi_bvalid``    in   1
-   ``axi_bready``    out  1
+   ``axi_bready``    out  1      1 whenever the core is out of reset
    ``axi_araddr``    out  40     read address, bits 4:0 always 0
-   ``axi_arlen``     out  8      beats - 1
+   ``axi_arlen``     out  8      always 0 (single beats)
    ``axi_arvalid``   out  1
    ``axi_arready``   in   1
    ``axi_rdata``     in   256
    ``axi_rresp``     in   2      anything but OKAY (0) sets AXI_ERROR for the block
-   ``axi_rlast``     in   1
+   ``axi_rlast``     in   1      must be 1 with every beat
    ``axi_rvalid``    in   1
-   ``axi_rready``    out  1
+   ``axi_rready``    out  1      1 whenever the core is out of reset
    ================  ===  =====  =========================================================
 
-Every burst is INCR with 32-byte beats (AxSIZE = 5) and never crosses a 4 KB boundary. The port has no
-IDs, so responses return in order. Reads are always full beats. While the core is in reset every
-``axi_*valid`` and ``axi_*ready`` output is low. The signals that the port omits are given in the
-integration notes.
+Every output comes from a register, and every input is taken into a flop at the port.
 
 Pass-through (west in, east out, 425 ps each side)
 --------------------------------------------------
@@ -96,7 +93,7 @@ AHB-Lite slave (north edge, 1.0 ns)
    ==================  ===  =====  ==========================================================
    ``ahb_hsel``        in   1
    ``ahb_haddr``       in   12     byte address inside the block's 4 KB window
-   ``ahb_htrans``      in   2      NONSEQ and SEQ start a transfer, IDLE and BUSY do not
+   ``ahb_htrans``      in   2      bit 1 starts a transfer; bit 0 is not read
    ``ahb_hwrite``      in   1
    ``ahb_hsize``       in   3      only 3'b010 (word) is legal
    ``ahb_hwdata``      in   32
@@ -104,12 +101,20 @@ AHB-Lite slave (north edge, 1.0 ns)
    ``ahb_hreadyout``   out  1
    ``ahb_hresp``       out  1      0 OKAY, 1 ERROR (two-cycle response)
    ``ahb_hrdata``      out  32
-   ``irq``             out  1      level, active high, \|(IRQ_STATUS & IRQ_EN)
+   ``irq``             out  1      level, active high, registered
    ==================  ===  =====  ==========================================================
 
-A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 at an ``hclk`` edge.
-Transfers complete with no wait state, except the first after ``hresetn`` (see below). An IDLE or BUSY
-transfer gets a zero-wait OKAY and has no effect.
+A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 at an ``hclk`` edge,
+so NONSEQ and SEQ are treated alike. An IDLE or BUSY transfer gets a zero-wait OKAY and has no effect.
+The response is decided and registered at the edge that ends the address phase, so every OKAY
+transfer completes with no wait state, except the first after ``hresetn`` (see "First access after
+a reset"). An ERROR holds ``ahb_hreadyout`` low with ``ahb_hresp`` high in the first cycle of the data
+phase, and raises ``ahb_hreadyout`` with ``ahb_hresp`` still high in the second. ``ahb_hrdata`` is 0
+for writes and for every ERROR.
+
+A write is stored at the edge that ends its data phase. A read returns the register's value as it is
+just after the edge that ends its address phase, so a read that follows a write at once returns the
+written value, and a STATUS read that follows an accepted START at once returns BUSY.
 
 Registers
 =========
@@ -123,13 +128,13 @@ writes. Reads never have side effects.
    Offset  Name          Access  Reset           Fields
    ======  ============  ======  ==============  ======================================================
    0x000   ID            RO      0x4750_4101     identification
-   0x004   CTRL          WO      0               bit 0 START: 1 starts a block, 0 does nothing; reads 0
+   0x004   CTRL          WO      0               bit 0 START: 1 starts a block; reads 0
    0x008   STATUS        RO      see below       bit 0 BUSY, bit 1 DONE, bit 2 CORE_RESET,
                                                  bit 3 ABORTED, bit 4 AXI_ERROR
    0x00C   IRQ_EN        RW      0               bit 0 DONE, bit 1 ABORT
    0x010   IRQ_STATUS    RW1C    0               bit 0 DONE, bit 1 ABORT
-   0x014   LOGK          RW      0               bits 3:0, log2 k, legal 6 to 10
-   0x018   RLEN          RW      0               bits 11:0, r / 256
+   0x014   LOGK          RW      0               bits 3:0, log2 k, stored as written, legal 6 to 10
+   0x018   RLEN          RW      0               bits 11:0, r / 256, stored as written
    0x020   KEY_LO        RW      0               key bits base, bits 31:5 (4:0 read 0)
    0x024   KEY_HI        RW      0               key bits base, bits 39:32 in bits 7:0
    0x028   SEED_LO       RW      0               seed bits base, as KEY_LO
@@ -142,145 +147,197 @@ writes. Reads never have side effects.
    0x044   S_HI          RW      0               as KEY_HI
    0x048   OUT_LO        RW      0               output base (r/8 bytes), as KEY_LO
    0x04C   OUT_HI        RW      0               as KEY_HI
-   0x050   CYCLES        RO      0               ``clk`` cycles of the last finished block, from the
-                                                 core's copy of the configuration to its done
+   0x050   CYCLES        RO      0               ``clk`` cycles of the last reported block
    ======  ============  ======  ==============  ======================================================
+
+CYCLES counts ``clk`` cycles from the cycle in which the core copies the configuration to the cycle of
+its done. It is loaded together with DONE and is about 10 cycles shorter than the time from the START
+write to ``irq``. ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN) as it stands after each ``hclk``
+edge, so it follows a write to either register at the edge that stores the write.
 
 .. table:: STATUS bits
 
-   ===  ==========  ==========================================================  ========================
-   Bit  Name        Set by                                                      Cleared by
-   ===  ==========  ==========================================================  ========================
-   0    BUSY        an accepted START; after ``hresetn``, the core's busy       done, abort, or the core
-                    level                                                       reporting idle
-   1    DONE        the done of a block started here                            an accepted START
-   2    CORE_RESET  the core in reset or in its reload window (a level)         the core out of reset
-   3    ABORTED     ``rst_n`` seen while BUSY                                   an accepted START
-   4    AXI_ERROR   done of a block that saw an error response                  an accepted START
-   ===  ==========  ==========================================================  ========================
+   ===  ==========  ========================================================  ==========================
+   Bit  Name        Set by                                                    Cleared by
+   ===  ==========  ========================================================  ==========================
+   0    BUSY        an accepted START; ``hresetn``                            the done of the block,
+                                                                              an abort, or, after
+                                                                              ``hresetn``, the core
+                                                                              reporting itself idle
+   1    DONE        the done of a block started by an accepted START since    an accepted START
+                    the last ``hresetn``
+   2    CORE_RESET  the core in reset or in its quiet window (a level)        the core past its quiet
+                                                                              window
+   3    ABORTED     the core in reset while a block started here runs         an accepted START
+   4    AXI_ERROR   the done of a block that saw an error response            an accepted START
+   ===  ==========  ========================================================  ==========================
 
-After ``hresetn``, STATUS reads BUSY as the core's busy level, CORE_RESET as the core's state, and 0 in
-the other bits. IRQ_STATUS.DONE is set with DONE, and IRQ_STATUS.ABORT with ABORTED. CYCLES and
-AXI_ERROR are updated together with DONE.
+IRQ_STATUS.DONE is set with DONE and IRQ_STATUS.ABORT with ABORTED. CYCLES and AXI_ERROR are loaded
+at the same edge as DONE. After ``hresetn`` BUSY reads 1 until the core is seen idle, which takes a
+few cycles when no block runs. CORE_RESET follows the core with a delay of two to three ``hclk``
+cycles.
 
 Responses
 =========
 
-Reads of mapped registers are always OKAY. The following get the two-cycle ERROR response and change
-nothing:
+Reads of mapped registers with a word size at a word address are always OKAY. The following get the
+two-cycle ERROR response and change nothing:
 
 .. table::
 
-   ========================================================  =========================================
-   Access                                                    Outcome
-   ========================================================  =========================================
-   unmapped offset (0x01C, and 0x054 to 0xFFC)               ERROR, read data 0
-   ``ahb_hsize`` other than word                             ERROR, even to a mapped register
-   word access with ``ahb_haddr[1:0]`` not 0                 ERROR
-   write to ID, STATUS or CYCLES                             ERROR
-   write to CTRL while BUSY (START or 0)                     ERROR, the running block is unchanged
-   write to LOGK .. OUT_HI while BUSY                        ERROR, the register and the running
-                                                             block are unchanged
-   START while CORE_RESET                                    ERROR, nothing starts
-   START with LOGK outside 6..10, RLEN = 0 or r > n - 256    ERROR, nothing starts
-   ========================================================  =========================================
+   ==========================================================  =========================================
+   Access                                                      Outcome
+   ==========================================================  =========================================
+   unmapped offset (0x01C, and 0x054 to 0xFFC)                 ERROR, read data 0
+   ``ahb_hsize`` other than word                               ERROR, even to a mapped register
+   word access with ``ahb_haddr[1:0]`` not 0                   ERROR
+   write to ID, STATUS or CYCLES                               ERROR
+   any write to CTRL, whatever its data, while BUSY            ERROR, the running block is unchanged
+   any write to CTRL, whatever its data, while CORE_RESET      ERROR, nothing starts
+   any write to CTRL, whatever its data, with an illegal       ERROR, nothing starts
+   configuration: LOGK outside 6 to 10, RLEN = 0, or
+   RLEN > 2^(2 LOGK - 8) - 1 (r > n - 256)
+   write to LOGK, RLEN or a base register while BUSY           ERROR, the register and the running
+                                                               block are unchanged
+   ==========================================================  =========================================
 
-When several of these hold at once the response is the same ERROR, so their order is free. IRQ_EN and
-IRQ_STATUS are writable at any time. A write of 0 to CTRL while idle is OKAY and does nothing.
+A write to CTRL is judged in its address phase, before its data arrive, so a write of 0 gets the same
+ERROR as a START in each of these cases. A write of 0 that gets OKAY does nothing. The configuration
+that is checked includes a write whose data phase ends at the same edge, so a START right after the
+last configuration write is judged on the new values. When several of these cases hold at once the
+response is the same ERROR, so their order is free. IRQ_EN and IRQ_STATUS are writable at any time.
 
 Start and completion
 ====================
 
 You set LOGK, RLEN and the six bases, optionally IRQ_EN, and then write 1 to CTRL. The START is
-accepted with OKAY, BUSY reads 1 from the next access on, and DONE, ABORTED and AXI_ERROR read 0. The
-configuration registers are frozen until the block ends, and the core copies them when it sees the
-start. At the end DONE is set, BUSY clears, CYCLES and AXI_ERROR are loaded, and IRQ_STATUS.DONE is
-set. The output is in memory when DONE is seen, because the core reports done only after the last
-write response of P5.
+accepted with OKAY, and DONE, ABORTED and AXI_ERROR clear at the edge that stores it. BUSY reads 1 from
+the next access on. The configuration registers cannot be written until the block ends, and the core
+copies them when it sees the start. At the end DONE is set, BUSY clears, CYCLES and AXI_ERROR are
+loaded, and IRQ_STATUS.DONE is set. The output is in memory when DONE is seen, because the core
+reports done only after the last write response of P5.
 
-An error response on AXI (RRESP or BRESP not OKAY) does not stop the block. It runs to its end with
-whatever data arrived, and its done sets AXI_ERROR. The output of such a block is not valid.
+Give every area its own addresses. The block does not order a read and a write of one address inside
+a pass, so areas that overlap give a wrong result.
+
+AXI traffic
+===========
+
+Reads are always single beats of 32 bytes (``axi_arlen`` = 0). Writes are INCR bursts of at most eight
+32-byte beats (AxSIZE = 5), split so that none crosses a 4 KB boundary, with ``axi_wstrb`` all ones.
+In P5 every output byte is its own single-beat write with a one-hot ``axi_wstrb``, and the byte is
+repeated in every byte lane of the beat. Only bytes below r/8 of the output area are written. The port
+has no IDs, so responses must return in order. ``axi_rready`` and ``axi_bready`` are 1 from the first
+``clk`` cycle after the core reset, because every read is issued only against free buffer space. While
+the core is in reset every valid and ready output is low.
+
+An error response (``axi_rresp`` or ``axi_bresp`` not OKAY) does not stop the block. It runs to its end
+with whatever data arrived, and its done sets AXI_ERROR. The output of such a block is not valid.
 
 Where requests meet
 ===================
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
 
-   ===============================================  ==============================================================
-   Case                                             Outcome
-   ===============================================  ==============================================================
-   done event and a write of 1 to IRQ_STATUS.DONE   the bit stays set (the event wins)
-   in one ``hclk`` cycle
-   abort and a write of 1 to IRQ_STATUS.ABORT in    the bit stays set
-   one cycle
-   START accepted while ``rst_n`` falls             either the core starts and the block is then cut (ABORTED),
-                                                    or the core is already in reset and drops the start
-                                                    (ABORTED as well, as BUSY was set). A block never runs
-                                                    without a report
-   START in the cycle that CORE_RESET clears        accepted if CORE_RESET read 0 in that cycle's address
-                                                    phase, else ERROR
-   write to IRQ_EN while the matching status bit    ``irq`` follows in the next cycle
-   is set
-   configuration write while CORE_RESET and not     OKAY, stored, used by the next START
-   BUSY
-   write of 1 to an IRQ_STATUS bit that is 0        no effect
-   AXI read and write channels                      independent, their order is free; a read of W0, W1 or S
-                                                    in one pass never overlaps a write of the same area
-   the stream's two strip channels                  always different banks in one cycle
-   ===============================================  ==============================================================
+   * - Case
+     - Outcome
+   * - done event and a write of 1 to IRQ_STATUS.DONE at one edge
+     - the bit stays set (the event wins)
+   * - abort and a write of 1 to IRQ_STATUS.ABORT at one edge
+     - the bit stays set
+   * - write of 1 to an IRQ_STATUS bit that is 0
+     - no effect
+   * - write to IRQ_EN while the matching IRQ_STATUS bit is set
+     - ``irq`` changes at the edge that stores the write
+   * - START and a configuration write back to back
+     - the START is judged on the configuration with that write stored
+   * - two STARTs back to back
+     - the first is accepted, the second gets ERROR
+   * - START whose address phase falls in the cycle that CORE_RESET clears
+     - decided by CORE_RESET as the register file sees it at that edge: OKAY if it reads 0, else
+       ERROR
+   * - configuration write while CORE_RESET and not BUSY
+     - OKAY, stored, used by the next START
+   * - AXI read and write channels
+     - independent, their order is free
+   * - AXI write address and its data
+     - the data may come before, with or after the address
+   * - the stream unit's two strip channels
+     - always different banks in one cycle
 
-Resets in mid-transfer
-======================
+Resets
+======
 
-.. table::
+Both clocks must run while either reset is asserted. ``rst_n`` must be low for at least 16 ``clk``
+cycles and 8 ``hclk`` cycles, and ``hresetn`` for at least 8 ``hclk`` cycles and 16 ``clk`` cycles.
+At power-up ``rst_n`` must not be released before ``hresetn`` has been low for 8 ``hclk`` cycles. The
+specification derives these figures in its section "Resets".
 
-   ======================================  ===================================================================
-   Case                                    Outcome
-   ======================================  ===================================================================
-   ``rst_n`` during an AXI write burst     every valid output falls at once. The NoC port is reset by the
-                                           same ``rst_n`` and drops the burst. No later beat completes it
-   ``rst_n`` with reads outstanding        the NoC port drops them. No stale R or B response reaches the next
-                                           block
-   ``rst_n`` during a block                CORE_RESET, then BUSY clears and ABORTED and IRQ_STATUS.ABORT are
-                                           set. The core never repeats the last start after release
-   ``rst_n`` while idle                    CORE_RESET only. No ABORT, no DONE, no ``irq``
-   ``rst_n`` after a finished block        no second DONE, no ``irq``, no second run
-   ``hresetn`` during an AHB transfer      the transfer is lost and the AHB master (reset with it) does not
-                                           expect a response. ``ahb_hreadyout`` is 1 during reset
-   ``hresetn`` during a block              the block runs to its end with the configuration it copied. BUSY
-                                           reads 1 while the core is busy. Its done is discarded (no DONE,
-                                           no ``irq``, CYCLES unchanged)
-   ``hresetn`` while idle                  registers return to reset values. No event is raised
-   any reset during pass-through traffic   no effect. Every beat leaves two ``clk`` edges after it entered
-   ======================================  ===================================================================
+.. list-table:: Resets in mid-operation
+   :header-rows: 1
+   :widths: 32 68
 
-A START after a core reset is accepted once CORE_RESET reads 0, which happens within 8 ``hclk``
-cycles of the rise of ``rst_n``. The engine then runs a complete block.
+   * - Case
+     - Outcome
+   * - ``rst_n`` during a block
+     - CORE_RESET reads 1, BUSY clears, and ABORTED and IRQ_STATUS.ABORT are set. START gets ERROR
+       until CORE_RESET reads 0. The core never repeats the last START after release.
+   * - ``rst_n`` during an AXI write burst or with reads outstanding
+     - every valid and ready output falls at once. The NoC port is reset by the same ``rst_n`` and
+       drops the burst and the reads, so no later beat completes them and no stale response reaches
+       the next block.
+   * - ``rst_n`` while idle
+     - CORE_RESET only. No ABORT, no DONE, no ``irq``, and the registers keep their values.
+   * - ``rst_n`` some time after a finished block
+     - CORE_RESET only. No second DONE, no ``irq``, no second run, the output is unchanged.
+   * - ``rst_n`` within a few ns after a block has finished
+     - either DONE or ABORTED is reported for that block, never both and never neither.
+   * - START accepted just before the register file sees ``rst_n``
+     - ABORTED and IRQ_STATUS.ABORT are set. The core either started the block and was cut, or never
+       started it.
+   * - ``hresetn`` during a block
+     - the block runs to its end with the configuration it copied, and its output is complete. The
+       registers read their reset values, BUSY reads 1 until the core is idle, and writes to CTRL and
+       the configuration registers get ERROR meanwhile. Its done is discarded: no DONE, no ``irq``,
+       CYCLES unchanged.
+   * - ``hresetn`` within about 3 ``hclk`` cycles after a START was accepted
+     - the block may or may not run. Nothing is reported for it, and BUSY reads 1 while it runs.
+   * - ``hresetn`` while idle, or after a finished block
+     - registers return to reset values. No event is raised and no block starts.
+   * - ``hresetn`` during an AHB transfer
+     - the transfer is lost. A write is not stored and a read returns 0. The AHB master, reset with
+       it, does not wait for a response.
+   * - AHB address phase taken while ``hresetn`` is low
+     - ``ahb_hreadyout`` is held low for up to four cycles, then the transfer completes with OKAY and
+       no effect, unless the registers leave reset meanwhile (next section).
+   * - any reset during pass-through traffic
+     - no effect. Every beat leaves two ``clk`` edges after it entered.
 
 First access after a reset
 ==========================
 
-.. table::
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
 
-   ==========================================  =============================================================
-   Case                                        Outcome
-   ==========================================  =============================================================
-   AHB address phase at the first ``hclk``     taken. Its data phase holds ``ahb_hreadyout`` low until the
-   edge after ``hresetn`` rises                registers leave reset (two ``hclk`` edges after the rise),
-                                               then completes normally. A write is stored, a read returns
-                                               the register's value
-   AHB access right after ``rst_n`` rises      served normally. STATUS shows CORE_RESET, and START gets
-                                               ERROR until CORE_RESET clears
-   AXI after ``rst_n`` rises                   every valid stays low until a block is started
-   Pass-through                                unaffected
-   ==========================================  =============================================================
-
-Reset lengths
-=============
-
-``rst_n`` must be low for at least 16 ``clk`` cycles and 8 ``hclk`` cycles, and ``hresetn`` for at
-least 8 ``hclk`` cycles and 16 ``clk`` cycles. Both clocks must run during either reset. The
-specification derives these figures.
+   * - Case
+     - Outcome
+   * - AHB address phase at the first ``hclk`` edge after ``hresetn`` rises
+     - taken. The registers leave reset at the second edge, and the data phase holds
+       ``ahb_hreadyout`` low with ``ahb_hresp`` OKAY until then. The transfer completes at the third
+       edge with its normal response. A write is stored, a read returns the register's value.
+   * - AHB access right after ``rst_n`` rises
+     - answered at once. STATUS shows CORE_RESET, and a write to CTRL gets ERROR until CORE_RESET
+       reads 0, which happens within 8 ``hclk`` cycles of the rise of ``rst_n``.
+   * - START soon after ``rst_n`` rises
+     - accepted once CORE_RESET reads 0. The core then waits for its twiddle tables, which are full
+       1,033 ``clk`` cycles after it leaves reset, so a block started at once takes about 930 cycles
+       longer (testbench run test=workload).
+   * - AXI after ``rst_n`` rises
+     - every valid stays low until a block is started. ``axi_rready`` and ``axi_bready`` rise at the
+       first ``clk`` edge after the core leaves reset.
 
 Memory images
 =============
