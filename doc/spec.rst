@@ -309,12 +309,13 @@ Hazard distance
 ---------------
 
 A word written by frame f reaches the SRAM at cycles 8f + 24 and 8f + 25, and the earliest read that
-sees it is frame f + 3's read A (8f + 26). The sequencer keeps the current frame and the two before it
-and holds a candidate frame while a word it reads was written by either of the two frames before it,
-in the same half and vector slot. A frame that starts a factor run also checks the words of the next
+sees it is frame f + 3's read A (8f + 26). The sequencer remembers the last two frames that it issued and
+holds the next frame while a word that it reads was written by either of them, in the same half and
+vector slot. A frame that starts a factor run also checks the words of the next
 frames of the run, because a run cannot be held once it has started. At LANES = 2 the slots keep
 dependent frames at least five frames apart, so no hazard hold occurs. None was seen in testbench runs
-test=workload, test=k128 and test=k256. At LANES = 4 the hold acts in P4 at k = 64.
+test=workload, test=k128 and test=k256. At LANES = 4 a P4 strip at k = 64 has one slot, and the
+hold would act there.
 
 Strip commands and double buffering
 -----------------------------------
