@@ -32,7 +32,8 @@ lanes. The stream unit, the banks' stations and the pass-through do not.
 With two lanes the schedule's arithmetic floor at n = 2^12 is 45,056 cycles.
 The testbench's workload run measured 49,078 cycles for the first block after
 reset (``FIGURE block4k_cycles``, including about 1,000 cycles of twiddle table
-fill) and about 47,600 for each later block. The requirement scales as
+fill) and 48,108 to 48,118 for each
+later block. The requirement scales as
 128,000 / LANES cycles, which is 64,000 at two lanes, so the block meets it.
 The specification's goal ``bench_block4k_cycles`` states the four-lane bound of
 32,000 and is therefore missed. The miss is listed in ``signoff/pending``
