@@ -122,6 +122,7 @@ early: $(PLACED)
 # Layout picture from the DEF
 picture: $(PLACED)
 	PICTURE_DEF=$(PLACE_DIR)/6_detail_place.def PICTURE_PNG=$(PLACE_DIR)/$(TOP).png $(PICTURE) scripts/draw_layout.tcl
+	convert $(PLACE_DIR)/$(TOP).png -resize 900x -colors 64 $(PLACE_DIR)/$(TOP)_small.png
 
 # Reference model and testbench
 model:
@@ -149,7 +150,7 @@ unit-%:
 # Each part below is a step of scripts/ci.sh, which runs them all and counts
 # the passed and failed ones.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 ci-model:
 	python3 model/gpa_model.py selftest
