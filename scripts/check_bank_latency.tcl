@@ -43,8 +43,16 @@ set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
-set spef [file rootname $odb].spef
-if {[file exists $spef] && $routed && [file mtime $spef] >= [file mtime $odb]} {
+# Take the stage's own SPEF only when it was written after the database
+set spef ""
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    set spef $::env(CHECK_SPEF)
+} else {
+    foreach candidate [concat [list [file rootname $odb].spef] [lsort [glob -nocomplain [file dirname $odb]/*.spef]]] {
+        if {[file exists $candidate] && [file mtime $candidate] >= [file mtime $odb]} { set spef $candidate; break }
+    }
+}
+if {$spef ne "" && $routed} {
     read_spef $spef
     set state "routed, parasitics from [file tail $spef]"
 } elseif {$routed} {
@@ -90,12 +98,21 @@ set destinations [data_pins {g_lane*.u_lane.operand_q* u_strip.stream_rd_q*}]
 puts "bank timing: [llength $requests] request registers, [llength $crossbar_out] crossbar output registers, [llength $destinations] operand and stream register inputs"
 if {[llength $requests] == 0 || [llength $crossbar_out] == 0 || [llength $destinations] == 0} { fail "stations not found" }
 
-# Time the shared last station once
-set last {}
-foreach corner {ss ff} {
-    foreach delay {max min} {
-        lappend last [worst $crossbar_out $destinations $delay $corner]
+# Time the stations that every bank shares once
+set select [get_cells -quiet {u_strip.tag_bank_q[3]* u_strip.tag_valid_q[3]*}]
+set shared [list \
+    "crossbar select -> xbar_out_q" $select [data_pins {u_strip.xbar_out_q*}] \
+    "xbar_out_q -> operand or stream" $crossbar_out $destinations \
+    ]
+set shared_slacks {}
+foreach {name from to} $shared {
+    set slacks {}
+    foreach corner {ss ff} {
+        foreach delay {max min} {
+            lappend slacks [worst $from $to $delay $corner]
+        }
     }
+    lappend shared_slacks $name $slacks
 }
 
 # Time each bank's stations
@@ -128,12 +145,16 @@ for {set bank 0} {$bank < $banks} {incr bank} {
             if {$slack eq "none"} { incr missing } elseif {$slack < 0} { incr negative }
         }
     }
-    puts "bank timing: [format "%-5s %-34s %9s %9s %9s %9s" $bank "xbar_out_q -> operand or stream" {*}$last]"
+    foreach {name slacks} $shared_slacks {
+        puts "bank timing: [format "%-5s %-34s %9s %9s %9s %9s" $bank $name {*}$slacks]"
+    }
 }
-foreach slack $last {
-    if {$slack eq "none"} { incr missing } elseif {$slack < 0} { incr negative }
+foreach {name slacks} $shared_slacks {
+    foreach slack $slacks {
+        if {$slack eq "none"} { incr missing } elseif {$slack < 0} { incr negative }
+    }
 }
-puts "bank timing: the last station is common to every bank, since each crossbar output carries all of them"
+puts "bank timing: the crossbar select and the last station are common to every bank, since each crossbar output carries all of them"
 
 # Report
 if {$missing} { fail "$missing station slacks have no path ($state)" }

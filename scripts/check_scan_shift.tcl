@@ -21,7 +21,6 @@ set text [read $channel]
 close $channel
 set masters {}
 set loads {}
-set driver_of {}
 set instances 0
 foreach statement [split $text ";"] {
     if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\((.*)\)\s*$} $statement -> master name body]} continue
@@ -31,7 +30,6 @@ foreach statement [split $text ";"] {
     foreach {-> pin net} [regexp -all -inline {\.([A-Za-z0-9_]+)\(\s*([^(){},]*?)\s*\)} $body] {
         if {$net eq ""} continue
         if {$pin in {Y QN Q GCLK CON SN L H}} {
-            dict set driver_of $net [list $name $master $pin]
             dict lappend outputs $name $pin $net
         } else {
             dict lappend loads $net [list $name $master $pin]
@@ -43,22 +41,34 @@ puts "scan: $instances instances of [dict size $masters] cell kinds"
 if {$instances == 0} { fail "no instances read from $netlist" }
 
 # Follow a net to the next scan input, through buffers and inverters
-proc next_stage {net} {
+# Repair can split a scan net into several buffered branches, so every branch is searched.
+proc next_stage {net chain} {
     global loads outputs
-    set inversions 0
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set step ""
+    set pending [list [list $net 0]]
+    set found {}
+    set ended 0
+    while {[llength $pending]} {
+        lassign [lindex $pending 0] net inversions
+        set pending [lrange $pending 1 end]
+        if {$net eq "scan_out\[$chain\]"} { set ended 1; set end_inversions $inversions }
         foreach load [expr {[dict exists $loads $net] ? [dict get $loads $net] : {}}] {
             lassign $load name master pin
-            if {$pin eq "SI"} { return [list flop $name $master $inversions] }
-            if {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} { set step $load }
+            if {$pin eq "SI"} {
+                lappend found [list $name $master $inversions]
+            } elseif {$pin eq "A" && [regexp {^(BUF|INV|HB)} $master]} {
+                set step [expr {[string match INV* $master] ? 1 : 0}]
+                lappend pending [list [dict get [dict get $outputs $name] Y] [expr {$inversions + $step}]]
+            }
         }
-        if {$step eq ""} { return [list end $net {} $inversions] }
-        lassign $step name master pin
-        if {[string match INV* $master]} { incr inversions }
-        set net [dict get [dict get $outputs $name] Y]
     }
-    return [list end $net {} $inversions]
+    if {[llength $found] > 1} { fail "chain $chain forks into [llength $found] scan inputs" }
+    if {[llength $found] == 1} {
+        lassign [lindex $found 0] name master inversions
+        if {$ended} { fail "chain $chain reaches scan_out\[$chain\] before $name" }
+        return [list flop $name $master $inversions]
+    }
+    if {$ended} { return [list end "scan_out\[$chain\]" {} $end_inversions] }
+    return [list end $net {} 0]
 }
 
 # Trace the chains
@@ -70,7 +80,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set inversions 0
     set reached ""
     while {1} {
-        lassign [next_stage $net] kind name master count
+        lassign [next_stage $net $chain] kind name master count
         incr inversions $count
         if {$kind eq "end"} { set reached $name; break }
         incr length

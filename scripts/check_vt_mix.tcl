@@ -49,7 +49,6 @@ if {$cells == 0} { fail "no standard cells in $def" }
 set share [expr {100.0 * [dict get $counts SL] / $cells}]
 puts "vt mix: [dict get $counts SL] SLVT, [dict get $counts L] LVT, [dict get $counts R] RVT of $cells standard cells"
 puts "vt mix: $physical tap, fill and decap cells and $macros macros not counted"
-puts [format "vt mix: SLVT share %.2f%% with taps and fill counted too" [expr {100.0 * [dict get $counts SL] / ($cells + $physical)}]]
 
 # Report
 if {$share > $limit} { fail [format "SLVT is %.2f%% of the standard cells, over %.0f%%" $share $limit] }

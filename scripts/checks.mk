@@ -13,8 +13,9 @@ CHECKS_ODB ?= $(firstword $(wildcard $(BUILD)/finish/11_finish.odb $(BUILD)/eco/
 CHECKS_RTL ?= $(RTL_SOURCES)
 CHECKS_TIMING_SDC ?= $(FUNC_SDC)
 CHECKS_SDCS ?= $(wildcard constraints/*.sdc)
+CHECKS_SPEF ?=
 CHECKS_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
-CHECKS_LAYOUT_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(CHECKS_FAST_LIBS) $(MACRO_LIBS)" CHECK_ODB=$(CHECKS_ODB) CHECK_SDC=$(CHECKS_TIMING_SDC)
+CHECKS_LAYOUT_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(CHECKS_FAST_LIBS) $(MACRO_LIBS)" CHECK_ODB=$(CHECKS_ODB) CHECK_SDC=$(CHECKS_TIMING_SDC) CHECK_SPEF=$(CHECKS_SPEF)
 CELL_MODELS := $(wildcard tb/models/*.sv)
 
 check-passthru-stages check-bank-latency-timing: THREADS = $(CHECKS_THREADS)
@@ -28,7 +29,7 @@ check-scan-shift:
 	@echo "scan: simulating $(CHECKS_NETLIST)"
 	@$(SIM_GATES) $(CHECKS_DIR)/scan/cells.v $(CELL_MODELS) $(CHECKS_NETLIST) tests/gpa_scan_shift_tb.sv \
 	  -f $(CHECKS_DIR)/scan/chains.f --top gpa_scan_shift_tb > $(CHECKS_DIR)/scan/sim.log 2>&1 \
-	  || { grep "^scan:" $(CHECKS_DIR)/scan/sim.log; tail -5 $(CHECKS_DIR)/scan/sim.log; echo "scan: FAIL"; exit 1; }
+	  || { grep "^scan:" $(CHECKS_DIR)/scan/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/scan/sim.log | tail -5; echo "scan: FAIL"; exit 1; }
 	@grep "^scan:" $(CHECKS_DIR)/scan/sim.log
 	@grep -q "^scan: pass" $(CHECKS_DIR)/scan/sim.log
 
@@ -38,7 +39,7 @@ check-control-x:
 	@echo "control: simulating the RTL from an unknown state"
 	@$(SIM) $(CHECKS_RTL) $(CELL_MODELS) tests/gpa_control_x_tb.sv --top gpa_control_x_tb --seed 1 \
 	  > $(CHECKS_DIR)/control/sim.log 2>&1 \
-	  || { grep "^control:" $(CHECKS_DIR)/control/sim.log; tail -5 $(CHECKS_DIR)/control/sim.log; echo "control: FAIL"; exit 1; }
+	  || { grep "^control:" $(CHECKS_DIR)/control/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/control/sim.log | tail -5; echo "control: FAIL"; exit 1; }
 	@grep "^control:" $(CHECKS_DIR)/control/sim.log
 	@grep -q "^control: pass" $(CHECKS_DIR)/control/sim.log
 
@@ -50,7 +51,7 @@ check-vt-mix:
 check-passthru-stages:
 	@mkdir -p $(CHECKS_DIR)
 	@$(CHECKS_LAYOUT_ENV) $(RUN) $(PNR) scripts/check_passthru_stages.tcl > $(CHECKS_DIR)/passthru.log 2>&1 \
-	  || { grep "^pass-through:" $(CHECKS_DIR)/passthru.log; tail -5 $(CHECKS_DIR)/passthru.log; echo "pass-through: FAIL"; exit 1; }
+	  || { grep "^pass-through:" $(CHECKS_DIR)/passthru.log; grep -i -E "error|fatal" $(CHECKS_DIR)/passthru.log | tail -5; echo "pass-through: FAIL"; exit 1; }
 	@grep "^pass-through:" $(CHECKS_DIR)/passthru.log
 	@grep -q "^pass-through: pass" $(CHECKS_DIR)/passthru.log
 
@@ -64,14 +65,14 @@ check-bank-latency-sim:
 	@echo "latency: simulating the strip and the lanes"
 	@$(SIM) $(LATENCY_FILES) $(CELL_MODELS) tests/gpa_bank_latency_tb.sv --top gpa_bank_latency_tb --seed 1 \
 	  > $(CHECKS_DIR)/latency/sim.log 2>&1 \
-	  || { grep "^latency:" $(CHECKS_DIR)/latency/sim.log; tail -5 $(CHECKS_DIR)/latency/sim.log; echo "latency: FAIL"; exit 1; }
+	  || { grep "^latency:" $(CHECKS_DIR)/latency/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/latency/sim.log | tail -5; echo "latency: FAIL"; exit 1; }
 	@grep "^latency:" $(CHECKS_DIR)/latency/sim.log
 	@grep -q "^latency: pass" $(CHECKS_DIR)/latency/sim.log
 
 check-bank-latency-timing:
 	@mkdir -p $(CHECKS_DIR)
 	@$(CHECKS_LAYOUT_ENV) $(RUN) $(PNR) scripts/check_bank_latency.tcl > $(CHECKS_DIR)/bank_timing.log 2>&1 \
-	  || { grep "^bank timing:" $(CHECKS_DIR)/bank_timing.log; tail -5 $(CHECKS_DIR)/bank_timing.log; echo "bank timing: FAIL"; exit 1; }
+	  || { grep "^bank timing:" $(CHECKS_DIR)/bank_timing.log; grep -i -E "error|fatal" $(CHECKS_DIR)/bank_timing.log | tail -5; echo "bank timing: FAIL"; exit 1; }
 	@grep "^bank timing:" $(CHECKS_DIR)/bank_timing.log | tee $(CHECKS_DIR)/bank_timing.txt
 	@grep -q "^bank timing: pass" $(CHECKS_DIR)/bank_timing.log
 
