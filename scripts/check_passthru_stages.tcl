@@ -18,7 +18,11 @@ proc is_inverter {master} {
     regexp {^(INV|CKINV)} $master
 }
 
-proc is_flop {master} {
+proc is_rising_flop {master} {
+    regexp {^(SDFH|DFFH|DFFASRH)} $master
+}
+
+proc is_sequential {master} {
     regexp {^(SDF|DFF|DHL|DLL|ICG)} $master
 }
 
@@ -72,11 +76,13 @@ proc trace_bit {output} {
         if {$kind eq "none"} { return [list fault "undriven net [$net getName]"] }
         set inst [$item getInst]
         set master [master_of $item]
-        if {[is_flop $master]} {
+        if {[is_rising_flop $master]} {
             if {[[$item getMTerm] getName] ni {Q QN}} { return [list fault "$master [$inst getName] drives from [[$item getMTerm] getName]"] }
             if {[[$item getMTerm] getName] eq "QN"} { incr inversions }
             lappend flops $inst
             set net [input_net $inst D]
+        } elseif {[is_sequential $master]} {
+            return [list fault "$master [$inst getName] is a sequential element other than a rising-edge flop"]
         } elseif {[is_buffer $master]} {
             if {[is_inverter $master]} { incr inversions }
             incr buffers
