@@ -3,7 +3,7 @@
 .PHONY: own-checks check-scan-shift check-control-x check-vt-mix check-passthru-stages \
   check-bank-latency check-bank-latency-sim check-bank-latency-timing check-clock-slew
 
-CHECKS_DIR := $(BUILD)/checks
+CHECKS_DIR = $(BUILD)/checks
 CHECKS_THREADS ?= 4
 
 # Inputs, the finished layout where it exists and the placed one before
@@ -14,9 +14,9 @@ CHECKS_RTL ?= $(RTL_SOURCES)
 CHECKS_TIMING_SDC ?= $(FUNC_SDC)
 CHECKS_SDCS ?= $(wildcard constraints/*.sdc)
 CHECKS_SPEF ?=
-CHECKS_FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
+CHECKS_FAST_LIBS = $(subst _SS_,_FF_,$(SLOW_LIBS))
 CHECKS_LAYOUT_ENV = $(FLOW_ENV) FLOW_FAST_LIBS="$(CHECKS_FAST_LIBS) $(MACRO_LIBS)" CHECK_ODB=$(CHECKS_ODB) CHECK_SDC=$(CHECKS_TIMING_SDC) CHECK_SPEF=$(CHECKS_SPEF)
-CELL_MODELS := $(wildcard tb/models/*.sv)
+CHECKS_CELL_MODELS := $(wildcard tb/models/*.sv)
 
 check-passthru-stages check-bank-latency-timing: THREADS = $(CHECKS_THREADS)
 
@@ -27,7 +27,7 @@ check-scan-shift:
 	@mkdir -p $(CHECKS_DIR)/scan
 	@tclsh scripts/check_scan_shift.tcl $(CHECKS_NETLIST) $(CHECKS_DIR)/scan
 	@echo "scan: simulating $(CHECKS_NETLIST)"
-	@$(SIM_GATES) $(CHECKS_DIR)/scan/cells.v $(CELL_MODELS) $(CHECKS_NETLIST) tests/gpa_scan_shift_tb.sv \
+	@$(SIM_GATES) $(CHECKS_DIR)/scan/cells.v $(CHECKS_CELL_MODELS) $(CHECKS_NETLIST) tests/gpa_scan_shift_tb.sv \
 	  -f $(CHECKS_DIR)/scan/chains.f --top gpa_scan_shift_tb > $(CHECKS_DIR)/scan/sim.log 2>&1 \
 	  || { grep "^scan:" $(CHECKS_DIR)/scan/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/scan/sim.log | tail -5; echo "scan: FAIL"; exit 1; }
 	@grep "^scan:" $(CHECKS_DIR)/scan/sim.log
@@ -37,7 +37,7 @@ check-scan-shift:
 check-control-x:
 	@mkdir -p $(CHECKS_DIR)/control
 	@echo "control: simulating the RTL from an unknown state"
-	@$(SIM) $(CHECKS_RTL) $(CELL_MODELS) tests/gpa_control_x_tb.sv --top gpa_control_x_tb --seed 1 \
+	@$(SIM) $(CHECKS_RTL) $(CHECKS_CELL_MODELS) tests/gpa_control_x_tb.sv --top gpa_control_x_tb --seed 1 \
 	  > $(CHECKS_DIR)/control/sim.log 2>&1 \
 	  || { grep "^control:" $(CHECKS_DIR)/control/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/control/sim.log | tail -5; echo "control: FAIL"; exit 1; }
 	@grep "^control:" $(CHECKS_DIR)/control/sim.log
@@ -56,14 +56,14 @@ check-passthru-stages:
 	@grep -q "^pass-through: pass" $(CHECKS_DIR)/passthru.log
 
 # Bank read latency, in simulation and in timing
-LATENCY_FILES = $(filter %/gpa_pkg.sv %/gpa_clkgate.sv %/gpa_mulmod.sv %/gpa_bank.sv %/gpa_strip.sv %/gpa_lane.sv,$(CHECKS_RTL))
+CHECKS_LATENCY_FILES = $(filter %/gpa_pkg.sv %/gpa_clkgate.sv %/gpa_mulmod.sv %/gpa_bank.sv %/gpa_strip.sv %/gpa_lane.sv,$(CHECKS_RTL))
 
 check-bank-latency: check-bank-latency-sim check-bank-latency-timing
 
 check-bank-latency-sim:
 	@mkdir -p $(CHECKS_DIR)/latency
 	@echo "latency: simulating the strip and the lanes"
-	@$(SIM) $(LATENCY_FILES) $(CELL_MODELS) tests/gpa_bank_latency_tb.sv --top gpa_bank_latency_tb --seed 1 \
+	@$(SIM) $(CHECKS_LATENCY_FILES) $(CHECKS_CELL_MODELS) tests/gpa_bank_latency_tb.sv --top gpa_bank_latency_tb --seed 1 \
 	  > $(CHECKS_DIR)/latency/sim.log 2>&1 \
 	  || { grep "^latency:" $(CHECKS_DIR)/latency/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/latency/sim.log | tail -5; echo "latency: FAIL"; exit 1; }
 	@grep "^latency:" $(CHECKS_DIR)/latency/sim.log
