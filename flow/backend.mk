@@ -87,8 +87,8 @@ views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
 
 # Picture of the routed layout
 LAYOUT_PNG := doc/layout.png
-layout-picture: $(FINAL_ODB)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_PNG=$(LAYOUT_PNG) $(RUN) $(PICTURE) scripts/draw_routed.tcl
+layout-picture: $(DETAIL_ROUTE_ODB)
+	PICTURE_DEF=$(ROUTE_DIR)/9_detail_route.def PICTURE_PNG=$(LAYOUT_PNG) $(RUN) env $(PICTURE) scripts/draw_routed.tcl
 	@ls -l $(LAYOUT_PNG)
 
 # Full sign-off from a clean checkout

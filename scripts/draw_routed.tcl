@@ -8,14 +8,6 @@ foreach lef [list asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_SL_1x_220121a asap7
 }
 read_def $::env(PICTURE_DEF)
 
-# Draw the macros and the signal routing, without the cells and the supply mesh
-gui::set_display_controls "Layers/*" visible false
-foreach layer {M2 M3 M4 M5 M6 M7} {
-    gui::set_display_controls "Layers/$layer" visible true
-}
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/StdCells/*" visible false
-gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.4 $::env(PICTURE_PNG)
+# Draw the whole die at 0.8 um a pixel, which keeps the file under 300 KB
+save_image -resolution 0.8 $::env(PICTURE_PNG)
 puts "picture: wrote $::env(PICTURE_PNG)"
