@@ -161,3 +161,8 @@ ci-flow: check-placed check-floorplan lec early
 
 ci:
 	scripts/ci.sh
+
+# Back-end stages and the project's own sign-off checks
+include flow/backend.mk
+include scripts/checks.mk
+signoff: own-checks
