@@ -87,28 +87,42 @@ proc nearest_leaf {iterm} {
     return $best
 }
 
+# Add a clock buffer at a place, fed from a net, and return its output net
+proc add_clock_buffer {master input name x y} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
 # Hang each macro clock pin beside its nearest leaf
 # A copy of the leaf buffer, fed from the same parent and placed beside it,
 # gives the macro the arrival of the stations at its pin face. The pin wired
 # to the leaf itself would slow that leaf's registers too, and a copy placed
 # at or halfway to the pin stretches the parent net and delays its siblings.
+# A pin farther than cts_far_pin from the leaf gets a second copy at the pin:
+# 74 um of wire from one leaf gave bank 0 a slew of 150 ps and 70 ps of
+# extra latency at the slow corner.
 set index 0
 foreach iterm $macro_pins {
     set leaf [nearest_leaf $iterm]
     foreach other [$leaf getITerms] {
         if {[$other isOutputSignal]} { set driver [$other getInst] }
     }
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_macro_$index]
-    set net [odb::dbNet_create $block clknet_macro_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
     lassign [$driver getLocation] x y
     lassign [$iterm getAvgXY] found pin_x pin_y
     set distance [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / [$block getDefUnits]}]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
+    set master [$driver getMaster]
+    set net [add_clock_buffer $master [[$driver findITerm A] getNet] clkbuf_macro_$index $x $y]
+    if {$distance > $cts_far_pin} {
+        set net [add_clock_buffer $master $net clkbuf_macro_${index}_pin [expr {int($pin_x)}] [expr {int($pin_y)}]]
+    }
+    $iterm connect $net
     puts [format "clock tree: %s/%s beside %s, %.1f um from its driver" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $distance]
     incr index

@@ -80,6 +80,7 @@ set cts_max_skew 30
 set cts_cluster_size 24
 set cts_cluster_diameter 30
 set macro_clock_pins {clk rclk wclk}
+set cts_far_pin 30
 
 # Repair after the tree
 set setup_repair_margin 10

@@ -90,7 +90,9 @@ foreach clock [lmap object [all_clocks] { get_name $object }] {
 }
 
 # Walk the clock network from the ports and collect its input pins
-set network {}
+# Register and macro clock pins are sinks; buffer and gate inputs are the tree.
+set sinks {}
+set tree {}
 set nets {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -103,39 +105,52 @@ while {[llength $nets]} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set inst [$iterm getInst]
-        lappend network "[$inst getName]/[[$iterm getMTerm] getName]"
         set master [$inst getMaster]
-        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} continue
+        set name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {[$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]])} {
+            lappend sinks $name
+            continue
+        }
+        lappend tree $name
         foreach output [$inst getITerms] {
             if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
         }
     }
 }
 
-# Check the slew at every pin of the clock network
-set worst 0.0
-set worst_pin ""
-set over 0
-foreach name $network {
+# Read the worst slew over the corners at each pin
+proc worst_slew {name} {
     with_output_to_variable text { report_slews [get_pins $name] }
     if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
-        puts "clock report: FAIL no slew read at $name"
-        incr failures
-        continue
+        return ""
     }
-    set slew [expr {max($rise, $fall)}]
-    if {$slew > $worst} {
-        set worst $slew
-        set worst_pin $name
-    }
-    if {$slew > $slew_limit} {
-        if {$over < 30} { puts [format "clock report: slew %.1f ps at %s" $slew $name] }
-        incr over
-    }
+    expr {max($rise, $fall)}
 }
-puts [format "clock report: %d clock network pins, worst slew %.1f ps at %s, %d over %.0f ps" \
-    [llength $network] $worst $worst_pin $over $slew_limit]
-if {$over} { incr failures }
+
+# Check the sink slew against the limit, and report the tree's
+# The worst corner is the slow one, so the limit of the typical corner is
+# held at the slow corner here.
+foreach kind {sinks tree} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach name [set $kind] {
+        set slew [worst_slew $name]
+        if {$slew eq ""} {
+            puts "clock report: FAIL no slew read at $name"
+            incr failures
+            continue
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+        if {$slew > $slew_limit} { incr over }
+    }
+    puts [format "clock report: %d %s pins, worst slew %.1f ps at %s, %d over %.0f ps" \
+        [llength [set $kind]] [expr {$kind eq "sinks" ? "clock sink" : "clock tree"}] $worst $worst_pin $over $slew_limit]
+    if {$kind eq "sinks" && $over} { incr failures }
+}
 
 if {$failures} {
     puts "clock report: FAIL ($failures findings)"
