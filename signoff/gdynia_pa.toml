@@ -73,3 +73,10 @@ output_ns = [0.0, 1.0]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 1.0]
+
+# Scan, added by the layout flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains by location after global placement"
