@@ -133,18 +133,26 @@ sim:
 
 # Unit testbenches
 UNIT_BENCHES := mulmod strip cornerturn
+CONFLICT_RUNS := edge writes
 UNIT_FILES_mulmod := rtl/gpa_pkg.sv rtl/gpa_mulmod.sv
 UNIT_FILES_strip := rtl/gpa_pkg.sv rtl/gpa_bank.sv rtl/gpa_strip.sv tb/models/fakeram7_256x256.sv
 UNIT_FILES_cornerturn := rtl/gpa_pkg.sv rtl/gpa_rowbuf.sv rtl/gpa_cornerturn.sv tb/models/fakeregfile_128x64.sv
 UNIT_BENCH_DIR := $(BUILD)/units
 
-units: $(addprefix unit-,$(UNIT_BENCHES))
+units: $(addprefix unit-,$(UNIT_BENCHES)) $(addprefix conflict-,$(CONFLICT_RUNS))
 
 unit-%:
 	@mkdir -p $(UNIT_BENCH_DIR)
 	@echo "units: gpa_$*_tb"
 	@$(SIM) $(UNIT_FILES_$*) tests/gpa_$*_tb.sv --top gpa_$*_tb --seed 1 > $(UNIT_BENCH_DIR)/$*.log 2>&1; tail -2 $(UNIT_BENCH_DIR)/$*.log
 	@tail -1 $(UNIT_BENCH_DIR)/$*.log | grep -qx "BENCH PASS"
+
+# Double-booked schedules, which pass only when the bank assertion stops them
+conflict-%:
+	@mkdir -p $(UNIT_BENCH_DIR)
+	@echo "units: gpa_strip_tb +test=conflict_$* must fire the bank assertion"
+	@! $(SIM) $(UNIT_FILES_strip) tests/gpa_strip_tb.sv --top gpa_strip_tb --seed 1 +test=conflict_$* > $(UNIT_BENCH_DIR)/conflict_$*.log 2>&1
+	@grep -m1 "gpa_strip: two" $(UNIT_BENCH_DIR)/conflict_$*.log
 
 # Continuous integration
 # Each part below is a step of scripts/ci.sh, which runs them all and counts

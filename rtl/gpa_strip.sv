@@ -151,8 +151,19 @@ module gpa_strip #(
   end
 
   // Check that no bank edge carries two accesses
+  // The check waits for the first reset, because the request registers hold
+  // power-up values until then and a random start would fire it.
+`ifndef SYNTHESIS
+  logic check_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!rst) begin
+    if (rst) begin
+      check_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_armed && !rst) begin
       for (int b = 0; b < BANKS; b++) begin
         assert ($countones(write_hit[b]) <= 1)
           else $error("gpa_strip: two writes requested to bank %0d in one cycle (sources %b)", b, write_hit[b]);
@@ -161,6 +172,7 @@ module gpa_strip #(
       end
     end
   end
+`endif
 
   // Banks and their output stations (read cycles 2 and 3)
   logic [255:0]    bank_rdata [BANKS];
