@@ -46,10 +46,34 @@ proc cell_states {} {
 }
 set before [cell_states]
 
+# Buffer the ports that meet logic directly
+# Every port must meet a buffer or inverter only, so that the neighbour's
+# load and slew do not reach into the logic. Hold repair at the ports can
+# leave an input on a hold buffer and a gate side by side.
+proc meets_logic {term} {
+    set input [expr {[$term getIoType] eq "INPUT"}]
+    foreach iterm [[$term getNet] getITerms] {
+        if {$input == [$iterm isOutputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {![$master isBlock] && ![regexp {^(BUF|INV|HB|TIE)} [$master getName]]} { return 1 }
+    }
+    return 0
+}
+global_route -start_incremental
+set buffered 0
+foreach term [$block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![meets_logic $term]} continue
+    lassign [$term getFirstPinLocation] found x y
+    insert_buffer -net [$net getName] -buffer_cell $port_buffer -buffer_name port_buffer -net_name port_net \
+        -location [list [expr {double($x) / [$block getDefUnits]}] [expr {double($y) / [$block getDefUnits]}]]
+    incr buffered
+}
+puts "eco: $buffered ports buffered"
+
 # Repair the last slew, setup and hold misses
 # Standing cells are locked while the new and resized ones are legalized, so
 # that the routing of the rest stays as it is.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $hold_repair_margin

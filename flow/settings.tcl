@@ -86,6 +86,9 @@ set cts_far_pin 30
 set setup_repair_margin 10
 set hold_repair_margin 15
 
+# ECO
+set port_buffer BUFx4_ASAP7_75t_L
+
 # Routing
 # M2 and M3 keep a quarter of their tracks for cell pin access. Above them
 # no cell has pins and M6 is the only west-east layer over the banks, so no
