@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec early ci ci-function ci-model ci-units ci-flow units picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec early ci ci-function ci-model ci-units ci-flow ci-lec units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -165,7 +165,9 @@ ci-model:
 
 ci-units: units
 
-ci-flow: check-placed check-floorplan lec early
+ci-flow: check-placed check-floorplan early
+
+ci-lec: lec
 
 ci:
 	scripts/ci.sh
