@@ -80,3 +80,37 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains by location after global placement"
+
+# Resets, released through two-flop synchronizers with asynchronous set
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "hresetn"]
+reason = "each reset is asserted asynchronously at its pin and released through its own two-flop synchronizer"
+
+# Toggles and levels between the core and the register file
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_toggle", "u_regs.fabric_in_reset", "u_link.done_toggle", "u_link.core_in_reset", "u_link.core_busy"]
+reason = "the start and done toggles, the in-reset levels and the busy level each cross through a two-flop synchronizer"
+
+# Held words behind the toggles
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.logk", "u_regs.rlen", "u_regs.key_base", "u_regs.seed_base", "u_regs.w0_base", "u_regs.w1_base", "u_regs.s_base", "u_regs.out_base"]
+reason = "the configuration is held in the register file from START until done and captured by the core on the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_link.held_cycles", "u_link.held_axi_error"]
+reason = "the status word is loaded before the done toggle changes and taken by the register file on the synchronized done toggle"
+
+# Ports that the function leaves constant or unread
+[[allow]]
+what = "constant_output"
+names = ["axi_arlen"]
+reason = "every read is a single beat, so the burst length is always 0; the port stays for the NoC's AXI4 interface"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast", "ahb_htrans[0]"]
+reason = "single-beat reads make every beat the last one, and NONSEQ and SEQ transfers are handled alike"
