@@ -104,7 +104,7 @@ signoff-command: $(FINAL_GDS) views
 	echo $$? > $(SIGNOFF_STATUS)
 
 signoff-clock: $(FINAL_ODB)
-	$(BACKEND_ENV) CHECK_ODB=$(FINAL_ODB) $(RUN) $(PNR) scripts/report_clock_tree.tcl 2>&1 \
+	$(BACKEND_ENV) CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINISH_DIR)/$(TOP).spef $(RUN) $(PNR) scripts/report_clock_tree.tcl 2>&1 \
 	| grep "^clock report:" | tee $(FINISH_DIR)/clock_report.txt; echo $$? > $(CLOCK_STATUS)
 
 signoff: signoff-command signoff-clock check-floorplan check-placed

@@ -20,12 +20,10 @@ read_sdc $::env(FLOW_SDC)
 source $platform/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# Take parasitics from SPEF files where a stage left them, else estimate
-set spef_base [file rootname $::env(CHECK_ODB)]
-if {[file exists ${spef_base}_slow.spef] && [file exists ${spef_base}_fast.spef]} {
-    read_spef -corner slow ${spef_base}_slow.spef
-    read_spef -corner fast ${spef_base}_fast.spef
-    puts "clock report: parasitics from ${spef_base}_slow.spef and _fast.spef"
+# Take the stage's extracted parasitics where given, else estimate
+if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    read_spef $::env(CHECK_SPEF)
+    puts "clock report: parasitics from $::env(CHECK_SPEF)"
 } elseif {[catch {estimate_parasitics -global_routing}]} {
     estimate_parasitics -placement
     puts "clock report: parasitics estimated from the placement"
