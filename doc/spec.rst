@@ -641,9 +641,18 @@ Scan
 There are eight chains. Chains 0 to 6 hold the ``clk`` registers and chain 7 holds the ``hclk``
 registers, so no chain mixes clocks, and no chain ends on the first stage of a synchronizer. Scan
 flops are swapped after the floorplan and stitched by location after global placement. In the RTL
-``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unread. The scan ports are timed in
-``shift`` only, with 2.0 ns input and output delay against the clock of their chain (the
-specification's figure, 40% of the shift period).
+``scan_out`` is tied low and ``scan_in`` and ``scan_en`` are unread. The scan ports are timed in both modes
+against the clock of their chain: in ``shift`` with 1.5 ns of input and output delay (30% of the
+5 ns shift period), and in ``func`` with 190 ps on the ``clk`` chains and 400 ps on chain 7 (a fifth
+of each clock's period). These are the specification's figures for the scan ports.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``9cef983``, with ``LANES`` = 2. After the freeze an RTL change needs a
+reason from a report, a review or a failing test, and is recorded in ``runs/``. The outline that the
+frozen synthesis gives at 52% starting utilization is 380.16 x 190.08 um (72,261 um2), and it is the
+outline of every later layout.
 
 Floorplan
 =========
@@ -660,15 +669,16 @@ area.
    8 x fakeram7_256x256 (33.25 x 84.0)          22,344 um2      22,344 um2
    2 x fakeram7_64x256 (33.25 x 46.8)           3,112 um2       3,112 um2
    8 x fakeregfile_128x64 (8.36 x 33.6)         2,247 um2       2,247 um2
-   Cells                                        13,092 um2      9,092 um2
-   Die                                          397.44 x        about 376 x
-                                                198.72 um       188 um
-                                                (placed)        (estimate)
+   Cells                                        13,092 um2      9,493 um2
+   Die                                          397.44 x        380.16 x
+                                                198.72 um       190.08 um
+                                                (placed)        (placed)
    ===========================================  ==============  ==============
 
-The LANES = 4 die was placed in the first placement of the full design (runs/placement-1.rst). The
-LANES = 2 figure is an estimate from the trial synthesis (runs/synthesis-1.rst), and the outline is
-being rebuilt from the new synthesis. It is frozen from the first full pass at LANES = 2.
+The LANES = 4 die was placed in the first placement of the full design (runs/placement-1.rst).
+The LANES = 2 die comes from the frozen RTL's synthesis (9,041 um2 of cells, 9,493 um2 of LEF area
+with the taps) and was placed in runs/placement-2.rst: 380.16 x 190.08 um, 72,261 um2, at 51.5%
+starting utilization. This outline is frozen with the RTL.
 
 Banks stand in four columns of two, one bank above the other, and are not rotated, because all their
 pins lie on one 84 um edge on M4, which only a horizontal exit can reach. The western banks are
@@ -689,7 +699,7 @@ face west. The inner columns (B2, B3 and B6, B7) face the central region directl
    +--------+----+--------+-------------------------+--------+----+--------+
    south: AXI4          west: pt_in_*     east: pt_out_*
 
-.. table:: Floorplan sizes (set in the floorplan settings; derived figures at 376 x 188 um are estimates)
+.. table:: Floorplan sizes (set in the floorplan settings; figures derived at 376 x 188 um are estimates, and the placed die is 380.16 x 190.08 um)
 
    ====================  ==========  ==================================================================
    Item                  Size        Derivation
