@@ -28,7 +28,22 @@ sys.stdout.write(text)' "$netlist" > "$out/inputs/netlist.v"
 rm -rf "$out/inputs/stages"
 cp -r "$stages" "$out/inputs/stages"
 
+# Show the open values of the RTL that golden_x: dont_care lets pass
+echo "lec: open values of the RTL:"
+grep -E "^(x|undriven|z|full_case|parallel_case)[[:space:]]" "$out/inputs/findings.txt" | sed 's/^/lec:   /' || echo "lec:   none"
+
 # Write the job
+# Registers are free and compared from the first frame (mode strict), so no reset is named.
+# They can't be paired one to one: every ASAP7 flip-flop stores the complement of its D pin,
+# polarity: either finds no polarity for the datapath registers that have no reset, and
+# golden_x: dont_care goes with free registers only.
+# golden_x: dont_care is needed because the RTL leaves values open (y_word[7] of each lane is
+# never written, and some array reads can pass the end); synthesis picks a value for each.
+# control_rule: off because there are two clocks; glitches and crossings are left to sign-off.
+# Scan is held off (scan_en at 0), so only the functional mode is compared; scan_mode stays
+# free, since it reaches the same clock gates in both designs.
+# coarse_cells: true reads the word-level cells that the reference is written in.
+# Tap cells have only power pins and are dropped.
 {
     echo "input_paths:"
     echo "  - ['inputs/reference.v', 'inputs/reference.v.boxes']"
@@ -36,15 +51,16 @@ cp -r "$stages" "$out/inputs/stages"
     echo "verilog_design1_top: '$top'"
     echo "verilog_design2_top: '$top'"
     echo "liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
-    echo "mode: replace"
-    echo "golden_x: free"
+    echo "mode: strict"
+    echo "registers: free"
+    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk', 'hclk']"
     echo "control_rule: off"
     echo "constants: {scan_en: 0}"
     echo "ignored_cells: ['TAPCELL_ASAP7_75t_L']"
     echo "hints: ['inputs/stages']"
-    echo "budget_wall_s: ${LEC_WALL:-1800}"
+    echo "budget_wall_s: ${LEC_WALL:-900}"
     echo "threads: ${LEC_THREADS:-8}"
     echo "report_json: 'report.json'"
     echo "log_file: 'eqcheck.log'"
@@ -55,7 +71,7 @@ echo "lec: proving $netlist against the RTL"
 cd "$out"
 status=0
 eqcheck --config job.yaml > run.log 2>&1 || status=$?
-tail -5 run.log
+grep -E "Found difference for|Verdict:|diagnosis:" run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[eqcheck\] /lec: /' || tail -5 run.log
 if [ $status -ne 0 ]; then
     echo "lec: FAIL (exit $status)"
     exit 1
