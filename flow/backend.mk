@@ -96,11 +96,12 @@ layout-picture: $(DETAIL_ROUTE_ODB)
 # in full and the project's own checks after it. Each records its status, so
 # that all of them run, and the target fails if any of them failed.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := $(BUILD)/signoff_full.status
 CLOCK_STATUS := $(FINISH_DIR)/clock_report.status
 
 signoff-command: $(FINAL_GDS) views
-	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff_full.log; \
+	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff_full.log; \
 	echo $$? > $(SIGNOFF_STATUS)
 
 signoff-clock: $(FINAL_ODB)

@@ -139,7 +139,10 @@ set row_width [expr {4 * $pair_width + 3 * $rowbuf_spacing}]
 set x [snap_down [expr {$centre_x - $row_width / 2}] $macro_grid_x]
 foreach {west east} $rowbufs {
     place_at $west $x $core_bottom MY
-    place_at $east [snap_up [expr {$x + $rowbuf_width + $rowbuf_channel}] $macro_grid_x] $core_bottom R0
+    # Shift the unmirrored buffer by half a track, so that its M4 pins sit between
+    # the M5 tracks as the mirrored one's do; on a track their vias break the
+    # end-of-line rules against the buffer's own M4 supply rails.
+    place_at $east [expr {[snap_up [expr {$x + $rowbuf_width + $rowbuf_channel}] $macro_grid_x] + $rowbuf_pin_shift}] $core_bottom R0
     set x [snap_up [expr {$x + $pair_width + $rowbuf_spacing}] $macro_grid_x]
 }
 
@@ -156,7 +159,9 @@ lappend pass_names valid
 for {set bit 0} {$bit < 8} {incr bit} { lappend pass_names "side\[$bit\]" }
 set pass_layer_db [[$db getTech] findLayer $pass_layer]
 set track_pitch [microns [$pass_layer_db getPitchY]]
-set track_offset [microns [$pass_layer_db getOffset]]
+
+# Take the track origin from the block's track grid, which differs from the LEF offset
+set track_offset [microns [lindex [[$block findTrackGrid $pass_layer_db] getGridPatternY 0] 0]]
 set pass_span [expr {$core_height - 2 * $macro_halo}]
 set pass_step [snap_down [expr {$pass_span / [llength $pass_names]}] $track_pitch]
 set pass_start [expr {[snap_up [expr {$core_bottom + $macro_halo}] $track_pitch] + $track_offset}]

@@ -25,6 +25,7 @@ set channel_width 25.0
 set table_spacing 20.0
 set rowbuf_channel 10.0
 set rowbuf_spacing 12.0
+set rowbuf_pin_shift 0.024
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
