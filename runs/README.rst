@@ -1,18 +1,19 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Its record, where it
-has one, gives the reports' lines, the cause and what followed. Timing is at
-the slow corner (SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup
-uncertainty; hold is at the corner named.
+Each row is a run of the flow that decided something. Its record gives the
+reports' lines, the cause and what followed. Timing is at the slow corner
+(SS, 0.63 V, 100 C) with 5% derates and 30 ps of setup uncertainty, and hold
+at the corner named. DRC counts the sign-off deck's markers.
 
-=================== ======== ============== ========= ======= ============== ========== ===== ============
-Run                 LANES    Stage reached  WNS (ps)  TNS     Hold (ps)      Overflow   DRC   Area (um2)
-=================== ======== ============== ========= ======= ============== ========== ===== ============
-placement-1         4        placement      +30.4     0       -7.6, ideal    not routed n/a   43,507
-synthesis-1         2 and 4  synthesis      0 (est.)  n/a     n/a            n/a        n/a   36,795 / 40,304
-placement-2         2        placement      +58.3     0       repaired, ideal not routed n/a   39,313
-=================== ======== ============== ========= ======= ============== ========== ===== ============
+=========== ======= =========== ======== ===== ================ =========== ===== ===============
+Run         LANES   Stage       WNS (ps) TNS   Hold (ps)        Overflow    DRC   Area (um2)
+=========== ======= =========== ======== ===== ================ =========== ===== ===============
+placement-1 4       placement   +30.4    0     -7.6, ideal      not routed  n/a   43,507
+synthesis-1 2 and 4 synthesis   0 (est.) n/a   n/a              n/a         n/a   36,795 / 40,304
+placement-2 2       placement   +58.3    0     repaired, ideal  not routed  n/a   39,313
+signoff-1   2       sign-off    +65.0    0     +15.0 at FF      1 to 6 (M2) 461   41,040
+=========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
 synthesis estimate at both lane counts; its record holds the cells by unit and
