@@ -55,11 +55,11 @@ Open points
 The design has 84,000 cells against the 52,000 planned. The twiddle unit
 alone holds 17,474, and four lanes hold 25,705.
 
-The early sign-off run on the scratch top failed its ``sdc`` check only
-because the sign-off configuration gives no port driver, load or scan port
-budgets and no port budgets in ``shift``. Placement, taps, exceptions and
-constrained passed there.
+The early sign-off run at this stage failed its ``sdc`` check, because the
+sign-off configuration gave no port driver, load or scan port budgets and no
+port budgets in ``shift``. The configuration has had them since, and the
+early run passes (``make early``).
 
-Equivalence of the placed netlist had not finished when this record was
-written. A first attempt was stopped after 12 minutes of search, and a second
-one was started with a one-hour budget.
+Equivalence of this placed netlist was not decided: the first attempt was
+stopped after 12 minutes of search. The proof of the later two-lane netlist
+is described with the equivalence step in ``tools/README.rst``.
