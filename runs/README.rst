@@ -13,6 +13,7 @@ placement-1 4       placement   +30.4    0     -7.6, ideal      not routed  n/a 
 synthesis-1 2 and 4 synthesis   0 (est.) n/a   n/a              n/a         n/a   36,795 / 40,304
 placement-2 2       placement   +58.3    0     repaired, ideal  not routed  n/a   39,313
 signoff-1   2       sign-off    +65.0    0     +15.0 at FF      1 to 6 (M2) 461   41,040
+signoff-2   2       sign-off    +46.5    0     +14.7 at FF      1 gcell     430   41,196
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
