@@ -40,7 +40,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: macros %.0f um2, cells %.0f um2 from synthesis" $macro_area $cell_area]
 
-# Take the planned cell area while the netlist is a stand-in
+# Take a given cell area in place of the synthesized one, which holds the outline
 if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
     set cell_area $::env(FLOORPLAN_CELL_AREA)
     puts "floorplan: cell area set to $cell_area um2"
