@@ -14,8 +14,13 @@ synthesis-1 2 and 4 synthesis   0 (est.) n/a   n/a              n/a         n/a 
 placement-2 2       placement   +58.3    0     repaired, ideal  not routed  n/a   39,313
 signoff-1   2       sign-off    +65.0    0     +15.0 at FF      1 to 6 (M2) 461   41,040
 signoff-2   2       sign-off    +46.5    0     +14.7 at FF      1 gcell     430   41,196
+grid-2      2       grid, ir    +60.3    n/a   +14.5 at FF      n/a         0     n/a
+grid-3      2       grid, ir    +32.8    n/a   +15.2 at FF      n/a         41    n/a
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
 synthesis estimate at both lane counts; its record holds the cells by unit and
 the choice of two lanes.
+
+``grid-2`` and ``grid-3`` are the power-grid trials of
+``power-grid-trial.rst``, judged on the grid, the drop and the DRC only.
