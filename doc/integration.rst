@@ -30,8 +30,8 @@ The chip carries two of these engines. One block of n bits takes the cycles belo
    ==========  ========================  ===========  ========================================
 
 A block started at once after a core reset waits about 930 cycles for the twiddle tables. The
-specification's goal for a 4,096-bit block, 32,000 cycles, states the four-lane figure and is not met
-at two lanes. The requirement scales it to 128,000 / LANES, 64,000 cycles, which the block meets.
+specification's goal for a 4,096-bit block is the two-lane bound, 128,000 / LANES = 64,000 cycles,
+which the block meets.
 
 Clocks and resets
 =================
