@@ -654,6 +654,22 @@ reason from a report, a review or a failing test, and is recorded in ``runs/``. 
 frozen synthesis gives at 52% starting utilization is 380.16 x 190.08 um (72,261 um2), and it is the
 outline of every later layout.
 
+.. table:: RTL changes after the freeze
+
+   ==========  ==================================================  ========================================
+   Unit        Change                                              Reason and runs
+   ==========  ==================================================  ========================================
+   gpa_lane    The y operand staging has seven words, as many as   Review finding R-3: the eighth word was
+               it fills; the shifts stop at the last filled word.  read but never written, and two word
+               The in-word butterflies take their words by span    selections left an index that synthesis
+               with constant indices.                              could read past its bound. After the
+                                                                   change the reference has no undriven
+                                                                   value and no index past a bound, and
+                                                                   equivalence passes without
+                                                                   don't-care values
+                                                                   (``runs/rtl-change-1.rst``).
+   ==========  ==================================================  ========================================
+
 Floorplan
 =========
 

@@ -184,12 +184,42 @@ module gpa_lane (
   // of a word-distance frame is taken from the crossbar output beside the operand station, so that
   // operand cycle 7 needs no bypass.
   logic [22:0] x_word [8];
-  logic [22:0] y_word [8];
-  logic [2:0]  load_distance;
-  logic [2:0]  operand_distance;
+  logic [22:0] y_word [7];
 
-  assign load_distance = span_distance(load_span);
-  assign operand_distance = span_distance(operand_span);
+
+  // Words of the four in-word butterflies, lower and upper position, chosen by span with
+  // constant indices (span 1: m and m+4; span 2: {m[1],0,m[0]} and {m[1],1,m[0]}; else 2m and 2m+1)
+  logic [22:0] load_low [4];
+  logic [22:0] load_high [4];
+  logic [22:0] operand_low [4];
+  logic [22:0] operand_high [4];
+
+  function automatic logic [22:0] low_word(input logic [22:0] words [8], input logic [1:0] span,
+                                           input int m);
+    case (span)
+      2'd1:    return words[m];
+      2'd2:    return words[(m / 2) * 4 + (m % 2)];
+      default: return words[2 * m];
+    endcase
+  endfunction
+
+  function automatic logic [22:0] high_word(input logic [22:0] words [8], input logic [1:0] span,
+                                            input int m);
+    case (span)
+      2'd1:    return words[m + 4];
+      2'd2:    return words[(m / 2) * 4 + (m % 2) + 2];
+      default: return words[2 * m + 1];
+    endcase
+  endfunction
+
+  always_comb begin
+    for (int m = 0; m < 4; m++) begin
+      load_low[m] = low_word(operand_q, load_span, m);
+      load_high[m] = high_word(operand_q, load_span, m);
+      operand_low[m] = low_word(operand_q, operand_span, m);
+      operand_high[m] = high_word(operand_q, operand_span, m);
+    end
+  end
 
   always_ff @(posedge gclk) begin
     if (load_a) begin
@@ -200,8 +230,8 @@ module gpa_lane (
         y_word[0] <= rdata[22:0];
       end else begin
         for (int m = 0; m < 4; m++) begin
-          x_word[m] <= operand_q[low_position(load_span, 2'(m))];
-          y_word[m] <= operand_q[low_position(load_span, 2'(m)) + load_distance];
+          x_word[m] <= load_low[m];
+          y_word[m] <= load_high[m];
         end
       end
     end else if (operand_valid && operand_count == 3'd0 && !operand_words) begin
@@ -210,8 +240,8 @@ module gpa_lane (
         y_word[i] <= y_word[i+1];
       end
       for (int m = 0; m < 4; m++) begin
-        x_word[3+m] <= operand_q[low_position(operand_span, 2'(m))];
-        y_word[3+m] <= operand_q[low_position(operand_span, 2'(m)) + operand_distance];
+        x_word[3+m] <= operand_low[m];
+        y_word[3+m] <= operand_high[m];
       end
     end else if (operand_valid && operand_count == 3'd0) begin
       for (int i = 0; i < 7; i++) begin
@@ -221,6 +251,8 @@ module gpa_lane (
     end else begin
       for (int i = 0; i < 7; i++) begin
         x_word[i] <= x_word[i+1];
+      end
+      for (int i = 0; i < 6; i++) begin
         y_word[i] <= y_word[i+1];
       end
     end
