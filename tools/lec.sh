@@ -28,17 +28,16 @@ sys.stdout.write(text)' "$netlist" > "$out/inputs/netlist.v"
 rm -rf "$out/inputs/stages"
 cp -r "$stages" "$out/inputs/stages"
 
-# Show the open values of the RTL that golden_x: dont_care lets pass
+# Show the open values of the RTL, which the proof treats as values of their own
 echo "lec: open values of the RTL:"
 grep -E "^(x|undriven|z|full_case|parallel_case)[[:space:]]" "$out/inputs/findings.txt" | sed 's/^/lec:   /' || echo "lec:   none"
 
 # Write the job
 # Registers are free and compared from the first frame (mode strict), so no reset is named.
 # They can't be paired one to one: every ASAP7 flip-flop stores the complement of its D pin,
-# polarity: either finds no polarity for the datapath registers that have no reset, and
-# golden_x: dont_care goes with free registers only.
-# golden_x: dont_care is needed because the RTL leaves values open (y_word[7] of each lane is
-# never written, and some array reads can pass the end); synthesis picks a value for each.
+# and polarity: either finds no polarity for the datapath registers that have no reset.
+# golden_x stays free, so the netlist must agree with the RTL whatever value an x of the
+# reference takes. The RTL's only open value left is the unreachable default of a parallel case.
 # control_rule: off because there are two clocks; glitches and crossings are left to sign-off.
 # Scan is held off (scan_en at 0), so only the functional mode is compared; scan_mode stays
 # free, since it reaches the same clock gates in both designs.
@@ -53,7 +52,6 @@ grep -E "^(x|undriven|z|full_case|parallel_case)[[:space:]]" "$out/inputs/findin
     echo "liberty_files: [$(echo $libs | sed "s/\([^ ]*\)/'\1'/g; s/ /, /g")]"
     echo "mode: strict"
     echo "registers: free"
-    echo "golden_x: dont_care"
     echo "coarse_cells: true"
     echo "clock: ['clk', 'hclk']"
     echo "control_rule: off"
