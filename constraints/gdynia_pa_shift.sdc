@@ -60,13 +60,20 @@ set_output_delay {*}$fabric_edge -max 1500 [get_ports {scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0 [get_ports {scan_out[7]}]
 
 # Functional ports during shift
-# Outputs still toggle while the chains shift, so they keep their functional budgets.
-set core_inputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rlast axi_rvalid pt_in_data* pt_in_valid pt_in_side*}]
-set core_outputs [get_ports {axi_awaddr* axi_awlen* axi_awvalid axi_wdata* axi_wstrb* axi_wlast axi_wvalid axi_bready axi_araddr* axi_arlen* axi_arvalid axi_rready pt_out_data* pt_out_valid pt_out_side*}]
-set_input_delay {*}$core_edge -max 425 $core_inputs
-set_input_delay {*}$core_edge -min 0 $core_inputs
-set_output_delay {*}$core_edge -max 425 $core_outputs
-set_output_delay {*}$core_edge -min 0 $core_outputs
+# Outputs still toggle while the chains shift, so each interface keeps its
+# functional budget: 380 ps on the NoC port and 425 ps on the pass-through bus.
+set axi_inputs [get_ports {axi_awready axi_wready axi_bresp* axi_bvalid axi_arready axi_rdata* axi_rresp* axi_rlast axi_rvalid}]
+set axi_outputs [get_ports {axi_awaddr* axi_awlen* axi_awvalid axi_wdata* axi_wstrb* axi_wlast axi_wvalid axi_bready axi_araddr* axi_arlen* axi_arvalid axi_rready}]
+set_input_delay {*}$core_edge -max 380 $axi_inputs
+set_input_delay {*}$core_edge -min 0 $axi_inputs
+set_output_delay {*}$core_edge -max 380 $axi_outputs
+set_output_delay {*}$core_edge -min 0 $axi_outputs
+set pass_inputs [get_ports {pt_in_data* pt_in_valid pt_in_side*}]
+set pass_outputs [get_ports {pt_out_data* pt_out_valid pt_out_side*}]
+set_input_delay {*}$core_edge -max 425 $pass_inputs
+set_input_delay {*}$core_edge -min 0 $pass_inputs
+set_output_delay {*}$core_edge -max 425 $pass_outputs
+set_output_delay {*}$core_edge -min 0 $pass_outputs
 set fabric_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
 set fabric_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 set_input_delay {*}$fabric_edge -max 1000 $fabric_inputs
