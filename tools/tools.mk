@@ -17,5 +17,13 @@ SIM = poppy sim
 # Gate-level simulation with the cells' zero-delay function only
 SIM_GATES = poppy sim -nospecify
 
+# Simulator options: top module, fixed seed, parameter, define, include folder and file list
+SIM_TOP = --top
+SIM_SEED = --seed 1
+SIM_PARAMETER = -G
+SIM_DEFINE = -D
+SIM_INCLUDE = +incdir+
+SIM_FILE_LIST = -f
+
 # Equivalence
 LEC = tools/lec.sh
