@@ -23,31 +23,39 @@ set_wire_rc -clock -layer $cts_wire_layer
 
 set block [ord::get_db_block]
 
-# Check that a clock net reaches the clock port through buffers alone
-proc ungated {net} {
+# Find the clock port that a clock net reaches through buffers alone
+# An empty result means that a gate or a register stands in between.
+proc ungated_port {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
-        if {[llength [$net getBTerms]]} { return 1 }
+        set ports [$net getBTerms]
+        if {[llength $ports]} { return [[lindex $ports 0] getName] }
         set driver ""
         foreach other [$net getITerms] {
             if {[$other isOutputSignal]} { set driver [$other getInst] }
         }
-        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} { return "" }
         set net [[$driver findITerm A] getNet]
     }
-    return 0
+    return ""
 }
 
 # Take the macro clock pins off the clock net
 # The tree builder would give the macros a tree of their own, clocked well
 # before the registers around them. The pins are hung on the register tree
 # once it is built.
+# Each pin keeps the name of its clock port, so that it is hung on a leaf of
+# the same clock.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach clock_pin $macro_clock_pins {
         set iterm [$inst findITerm $clock_pin]
-        if {$iterm eq "NULL"} continue
-        lappend macro_pins $iterm
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        set port [ungated_port [$iterm getNet]]
+        if {$port eq ""} {
+            error "clock tree: [$inst getName]/$clock_pin is not on a clock port's net"
+        }
+        lappend macro_pins [list $iterm $port]
         $iterm disconnect
     }
 }
@@ -58,26 +66,28 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
     -max_slew $cts_max_slew -max_skew $cts_max_skew \
     -sink_clustering_size $cts_cluster_size -sink_clustering_max_diameter $cts_cluster_diameter
 
-# Collect the ungated leaf nets with their drivers' places
+# Collect the ungated leaf nets with their clock ports and drivers' places
 set leaves {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock]} continue
     set net [[$inst findITerm CLK] getNet]
     if {$net eq "NULL" || [dict exists $leaves $net]} continue
-    if {![ungated $net]} continue
+    set port [ungated_port $net]
+    if {$port eq ""} continue
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { dict set leaves $net [[$iterm getInst] getLocation] }
+        if {[$iterm isOutputSignal]} { dict set leaves $net [list $port {*}[[$iterm getInst] getLocation]] }
     }
 }
 
-# Find the ungated leaf whose driver stands nearest a pin
-proc nearest_leaf {iterm} {
+# Find the ungated leaf of a clock whose driver stands nearest a pin
+proc nearest_leaf {iterm port} {
     global leaves
     lassign [$iterm getAvgXY] found x y
     set best ""
     dict for {net place} $leaves {
-        lassign $place leaf_x leaf_y
+        lassign $place leaf_port leaf_x leaf_y
+        if {$leaf_port ne $port} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -109,8 +119,12 @@ proc add_clock_buffer {master input name x y} {
 # 74 um of wire from one leaf gave bank 0 a slew of 150 ps and 70 ps of
 # extra latency at the slow corner.
 set index 0
-foreach iterm $macro_pins {
-    set leaf [nearest_leaf $iterm]
+foreach entry $macro_pins {
+    lassign $entry iterm port
+    set leaf [nearest_leaf $iterm $port]
+    if {$leaf eq ""} {
+        error "clock tree: no ungated leaf of $port for [[$iterm getInst] getName]"
+    }
     foreach other [$leaf getITerms] {
         if {[$other isOutputSignal]} { set driver [$other getInst] }
     }
@@ -123,8 +137,8 @@ foreach iterm $macro_pins {
         set net [add_clock_buffer $master $net clkbuf_macro_${index}_pin [expr {int($pin_x)}] [expr {int($pin_y)}]]
     }
     $iterm connect $net
-    puts [format "clock tree: %s/%s beside %s, %.1f um from its driver" \
-        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $distance]
+    puts [format "clock tree: %s/%s beside %s of %s, %.1f um from its driver" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $port $distance]
     incr index
 }
 global_connect
