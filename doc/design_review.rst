@@ -104,3 +104,93 @@ the die rule from the macro and cell areas, the pin counts on each edge, the six
 at the slow corner, the pass-through and AXI budgets, the cycle counts at four lanes, the external
 bandwidth of each pass, and scan shift at 200 MHz. The model's self-test repeats the arithmetic checks
 (``python3 model/gpa_model.py selftest``).
+
+Review of the first full layout
+===============================
+
+The first full sign-off run (commit ``699819e``) was reviewed from what it left in the repository. Each
+finding is fixed in the layout or the RTL, and covered by the run named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - R-1
+     - high
+     - The router left 349 markers and 129 shorts, and LVS 80 shorts, over and between the south row buffers, and up to six M2 gcell edges overflowed under row buffer 3, held by an overflow allowance of 6. The AXI pins and the row buffers shared one stretch of the south edge, so the pins stood about 0.1 um apart between the buffers, and each facing pair put about 400 pins into one 10 um channel.
+     - The row buffers stand 10.8 um above the core's edge, in one row with a channel on each buffer's pin face, and the AXI pins spread over the whole central stretch beneath them (floorplan section "Row buffers and the AXI band"). The overflow allowance is 0.
+     - Global route with 0 overflowed gcells at an allowance of 0; sign-off ``routing`` (0 violations, 0 shorts, 0 opens), ``lvs`` (0 shorts, 0 opens) and ``drc`` (0 markers) in ``runs/layout-3.rst`` and the full run
+   * - R-2
+     - high
+     - The stacks from the M5 straps to the 1.6 um M8 straps broke M6.W.2 (301 markers) and V7.M7.EN.1 (100), and the static drop was 3.47% on VDD and 3.10% on VSS, worst at the row buffers.
+     - Straps on M5 to M9, each layer joined only to the next, M8 and M9 at 10.8 um pitch, and the row buffers' own M5, M6 and M7 straps (power grid section, with the expected drop by macro class).
+     - Sign-off ``drc``, ``grid`` and ``ir`` in one run: 0 markers, VDD 1.26% and VSS 0.99% (``runs/layout-3.rst``)
+   * - R-3
+     - medium
+     - In ``gpa_lane`` the eighth y staging word was read but never written, and a word selection left an index past a bound; equivalence treated both as open values.
+     - Seven y words, and word selection by constant index (an RTL change after freeze, listed in the specification's freeze section).
+     - ``runs/rtl-change-1.rst``: bench, coverage and mutants pass, and equivalence passes with no don't-care values
+   * - R-4
+     - medium
+     - The shift constraints timed the ``axi_*`` ports with the pass-through's 425 ps, while the NoC port's budget is 380 ps.
+     - Each interface has its own budget in shift as in functional mode.
+     - Sign-off ``sdc``, ``constrained`` and ``slack`` in shift mode in the full run
+   * - R-5
+     - medium
+     - The view build extracted with connection faults allowed, so an open or a short would not stop it.
+     - The view build extracts without that allowance.
+     - ``make views`` in the full run
+   * - R-6
+     - medium
+     - The routed picture was covered by the M8 and M9 mesh and showed nothing of the floorplan, and the README showed the placement picture.
+     - ``make layout-picture`` draws the finished layout's signal wiring on M2 to M7 without the cells and the top mesh, with each macro outlined and named, and the README opens with it.
+     - ``doc/layout.png`` from the full run
+
+Review of the changed floorplan
+===============================
+
+The row-buffer arrangement and the new power grid were reviewed before their full run, from the
+requirements, the changed floorplan section and the placed layout, by working concrete cases: pin counts
+and spacing on each edge, free tracks over and beside the row buffers and in the AXI band, the
+six-cycle read path and the AXI port budget. The review found no shortage of tracks and no port path
+out of budget, and reported the faults below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - RB-1
+     - low
+     - 57 AXI pins and 11 north pins stand on M5 or M7 tracks that a supply strap closes 2 to 3.3 um inside the die edge, so their wires change layer in the core margin.
+     - Kept: the router joins each of them with a via in the margin. Noted for the NoC in the integration notes.
+     - Sign-off ``routing`` and ``lvs`` (0 opens)
+   * - RB-2
+     - low
+     - The new floorplan section's pin span and buffer places did not match the build, and the pin placer had packed the 256 ``axi_rdata`` pins into 22 um.
+     - The AXI pins are placed at least 0.56 um apart, which fills the central stretch (x 93.76 to 285.56 um), and the section gives the placed figures. The NoC's pin order is read from each build's DEF (``make pin-tables``).
+     - The floorplan stage's log; ``doc/pins`` tables
+   * - RB-3
+     - low
+     - The power grid section named only the M5 straps and the top mesh, and a script comment said that no via stack spans more than one cut layer, while the rails reach M5 through stacks.
+     - The power grid section describes every strap layer and the row buffers' own straps, and the comment says that no stack joins two strap layers across a third.
+     - The specification's power grid section
+   * - RB-4
+     - low
+     - The read-path stations are not placed beside the banks as the stations table said; the placer places them, and the longest hops were cycle 2 to 3 (253 um) and 4 to 5 (252 um).
+     - The table now gives the intended place as guidance and the placed hop lengths; each station's routed slack is what shows the path met.
+     - ``make check-bank-latency`` (every station at SS and FF in routed timing)
+   * - RB-5
+     - low
+     - The specification said that every AXI input is taken into a flop, but the three ready inputs steer issue logic up to about ten cells deep in the cycle in which they arrive.
+     - The specification and the interface description say so; the paths stay inside the 563 ps left by the port budget.
+     - Sign-off ``slack`` on the AXI inputs

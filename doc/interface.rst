@@ -62,7 +62,9 @@ AXI4 master (south edge, 380 ps in and out)
    ``axi_rready``    out  1      1 whenever the core is out of reset
    ================  ===  =====  =========================================================
 
-Every output comes from a register, and every input is taken into a flop at the port.
+Every output comes from a register. The data and response inputs are taken into flops at the port.
+The three ready inputs also steer the issue logic in the cycle in which they arrive, so their
+external delay must stay within the 380 ps budget.
 
 Pass-through (west in, east out, 425 ps each side)
 --------------------------------------------------

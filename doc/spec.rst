@@ -203,7 +203,7 @@ bank and every destination. The stations are fixed, and none may be added to res
 .. table:: Read path (b = bank, d = destination: a lane, or LANES + c for stream channel c)
 
    =====  ===============================================  ==========================================
-   Cycle  Station (register)                               Placed
+   Cycle  Station (register)                               Placement (by the placer)
    =====  ===============================================  ==========================================
    0      ``u_seq.lane_req_*`` or the stream unit's        at the lane cluster, or in the stream unit
           ``st_req_*``
@@ -217,8 +217,12 @@ bank and every destination. The stations are fixed, and none may be added to res
           ``stream_rd_q[c]``
    =====  ===============================================  ==========================================
 
-Cycles 0 to 1 and 3 to 4 each carry a full period of wire, up to about 250 um to the farthest bank
-(estimate, the outer column's far corner). Each request's bank number travels four cycles beside the
+The placer decides where the stations stand, and no script fixes them; the third column gives where
+they are meant to go. In the layout after the floorplan change the longest placed hops were 253 um
+from bank B1 to its ``bank_out_q`` (cycle 2 to 3), 252 um from ``xbar_in_q`` to ``xbar_out_q`` (cycle 4
+to 5) and 202 um to bank B4 (cycle 1 to 2), while cycles 0 to 1 and 3 to 4 reached 126 um and
+130 um. Every hop is one full period, so the routed timing of each station (the bank latency check)
+is what shows the path met. Each request's bank number travels four cycles beside the
 read (``tag_bank_q``, ``tag_valid_q``) and selects the crossbar input at cycle 5.
 
 .. table:: Write path
@@ -375,7 +379,10 @@ test=workload and test=k128. From k = 256 on a context is always ready in time.
 Stream unit and AXI
 -------------------
 
-Every AXI output comes from a register and every input is taken into a flop. ``axi_rready`` and
+Every AXI output comes from a register. The data and response inputs are taken into flops at the
+port, ``axi_bvalid`` and ``axi_rvalid`` through one gate. The three ready inputs (``axi_awready``,
+``axi_wready`` and ``axi_arready``) also steer the issue logic in the cycle in which they arrive, up to
+about ten cells deep, within the 563 ps that the port budget leaves inside. ``axi_rready`` and
 ``axi_bready`` are held at 1 from the first cycle after the core reset, because every read is issued
 only against free row-buffer space. All reads are single beats (``axi_arlen`` = 0), and every
 address is 32-byte aligned. The write queue holds three beats.
@@ -710,10 +717,12 @@ face west. The inner columns (B2, B3 and B6, B7) face the central region directl
    |        |    |        | and tables              |        |    |        |
    |        |    |        | lanes and crossbar      |        |    |        |
    |------- gap ---------| pass-through stages     |------- gap ---------|
-   | B1  MY |    | B3  MY |                         | B7  R0 |    | B5  R0 |
-   |        |    |        | stream unit, row buffers|        |    |        |
+   | B1  MY |    | B3  MY | stream unit             | B7  R0 |    | B5  R0 |
+   |        |    |        | R0> R1> R2> R3>   <R4 <R5 <R6 <R7  |    |    |
+   |        |    |        | AXI port registers      |        |    |        |
    +--------+----+--------+-------------------------+--------+----+--------+
-   south: AXI4          west: pt_in_*     east: pt_out_*
+   south: AXI4 along the central region   west: pt_in_*     east: pt_out_*
+   (Rn> and <Rn: row buffer n with its pin face east or west)
 
 .. table:: Floorplan sizes (set in the floorplan settings; figures derived at 376 x 188 um are estimates, and the placed die is 380.16 x 190.08 um)
 
@@ -733,9 +742,50 @@ face west. The inner columns (B2, B3 and B6, B7) face the central region directl
                                      without taps out
    ====================  ==========  ==================================================================
 
+Row buffers and the AXI band
+----------------------------
+
+This arrangement replaces the first one, in which the row buffers stood in four facing pairs on the
+core's south edge, 2.16 um from the die edge. There the AXI pins could only stand in the gaps between
+the buffers, about 0.1 um apart, and each pair put about 400 pins into one 10 um channel; the router
+left shorts and spacing faults over the buffers and up to six M2 gcell edges overflowed (the full
+sign-off run of ``699819e``, ``runs/signoff-2.rst``).
+
+.. table:: Row buffers and the AXI band (set in the floorplan settings; positions from the
+   floorplan stage's log)
+
+   ==========================  ==============  =================================================
+   Item                        Figure          Derivation
+   ==========================  ==============  =================================================
+   AXI band                    10.8 um high    the row buffers stand ``rowbuf_lift`` above the
+                                               core's south edge (y 12.96 um); the band holds
+                                               the AXI port registers beneath the buffers
+   AXI pins                    656 on the      spread along the central region (x 93.76 to
+                               south edge      285.56 um) on M5 and M7, at least 0.56 um
+                                               apart (``pin_min_distance``), so the pin placer
+                                               fills the stretch in place of clustering the
+                                               256 ``axi_rdata`` pins in about 22 um
+   Row buffer channel          10.648 um       (central region - 2 x 20 um - 8 x 8.36 um) / 8
+                                               = 10.4 um, and each buffer's place rounded up to
+                                               the 0.432 um macro grid
+   Margin to the inner banks   20 um           ``rowbuf_bank_margin``: the inner banks' pin faces
+                                               and stations keep their channel
+   Buffers 0 to 3              MY, pins east   x 114.05, 133.06, 152.06, 171.07 um
+   Buffers 4 to 7              R0, pins west   x 200.904, 219.912, 238.920, 257.928 um (each
+                                               0.024 um off the 0.432 um grid, half an M5 track)
+   Middle gap                  21.47 um        between buffers 3 and 4, both pin faces
+   ==========================  ==============  =================================================
+
+Each buffer has its own channel on its pin face, so a channel takes one buffer's 200 pins instead of
+a pair's 400. The western four face east and the eastern four face west, towards the stream unit
+at the middle of the row. The AXI port registers sit in the band beneath the buffers, next to their
+pins, so the port paths stay short, and the buffers' own wires leave their channels northwards
+to the stream unit and over the buffers on M5 to M7.
+
 The outer columns' traffic crosses the inner column on M6, the only west-east layer above the banks,
 or on M2 and M4 through the gap. That is about 1,310 wires (planned: two outer banks and the
-pass-through's 265) against about 2,800 M6 tracks over the column's height. The lanes and the
+pass-through's 265) against about 2,900 M6 tracks over the column's height, of which the M6 supply
+straps take about 250. The lanes and the
 crossbar sit at the centre, so the farthest bank is the outer column's far corner at about 250 um. The
 twiddle tables sit north of the lanes, and the row buffers south of them beside the stream unit and
 the AXI pins. The pass-through's first stage is placed at the west edge of the central region and its
@@ -761,17 +811,62 @@ Pins
 Power grid
 ==========
 
-Cell rails are on M1 and M2. M5 straps run north-south over the whole core and reach the macros' M4
-supply pins, which run across every macro. M8 and M9 form the top mesh, and the block's supply pins
-are on M9. Signals use M1 to M7 only.
+Cell rails are on M1 and M2. Straps run on every layer from M5 to M9, and each strap layer is joined
+only to the next one, so no via stack joins two strap layers across a third. M5 straps run north-south
+over the whole core and reach the macros' M4 supply pins, which run across every macro. M6 and M7 carry
+signals too, so their straps are kept to a 10.8 um pitch. M8 and M9 carry no signals and form a dense
+top mesh at the same pitch, so a top strap passes within half a pitch of any point of the block. The
+block's supply pins are the M9 straps. Signals use M1 to M7 only.
+
+.. table:: Straps (VDD and VSS alternate, half a pitch apart)
+
+   =====  ======================  ==========  ==================================================
+   Layer  Width                   Pitch       Joined to the layer above by
+   =====  ======================  ==========  ==================================================
+   M5     0.12 um                 5.4 um      arrays at 0.070 x 0.078 um cut pitch (the kit's
+                                              bar cuts, two a junction)
+   M6     0.288 um                10.8 um     arrays at 0.078 um cut pitch
+   M7     0.544 um                10.8 um     arrays at 0.078 um cut pitch
+   M8     1.6 um                  10.8 um     arrays at 0.114 um cut pitch
+   M9     1.6 um                  10.8 um     supply pins
+   =====  ======================  ==========  ==================================================
+
+Each row buffer draws about 8 mA, nearly as much as a bank, from a footprint a tenth the size, so it gets
+its own straps in place of the core's over its area: M5 at 1.62 um pitch (five pairs), M6 at 3.24 um
+(ten pairs) and M7 at 4.32 um (two pairs), which reach the core's M8 straps. The first grid
+(``runs/signoff-2.rst``) joined M5 to M8 with stacks whose M6 and M7 pads took the M8 strap's height
+and broke the M6 width and V7 enclosure rules, and it fed each row buffer through the one or two
+M5 straps that crossed it, which gave the worst drop of 3.47%.
 
 The static drop limit (the specification's ``ir_drop_pct``) is 3% of the supply on each rail, with each
 strip bank at 5 mW and every other macro at 2 mW, which is 60 mW. The sign-off check adds these figures
 to each macro's own Liberty power. Every macro clock pin takes about 2.85 mW at 1.06 GHz (1.345 pJ an
 edge), and the 18 macros have 26 clock pins (each row buffer has a read and a write clock), which adds
 about 74 mW. The grid is therefore sized for about 136 mW of macros, not 60. The stated figures are a
-floor at full load. The cells' power is to be taken from the activity of the testbench run
-test=workload and has not been computed yet.
+floor at full load.
+
+The expected drop of each macro class follows from the currents that the sign-off drop analysis gave
+each macro in ``runs/signoff-2.rst`` (row buffer 7.85 mA, bank 8.0 mA, table 5.0 mA on VDD) and from the
+sheet and cut resistances that it uses (M5 0.463, M6 0.38, M7 and M8 0.401 ohm a square; 11.8 ohm a
+V4 or V5 cut, 8.2 ohm a V6 or V7 cut). The figures are estimates, each the sum of the worst run on
+every layer from the macro's pins to the nearest M9 strap.
+
+.. table:: Expected static drop by macro class (estimate, before the run)
+
+   ==============  =======  ====================================================  ==========
+   Macro           Current  Largest terms                                         Drop
+   ==============  =======  ====================================================  ==========
+   Row buffer      7.85 mA  M7 run to M8, 5.4 um (2.6 mV); M8 run to M9 (up to    about 6 mV
+                            3.5 mV); 50 M5 to M6 junctions of two bar cuts         (0.9%)
+                            (0.9 mV)
+   Strip bank      8.0 mA   M5 runs of up to 5.4 um to M6 (1.8 mV); M7 run to M8  about 7 mV
+                            (1.8 mV); M6 run to M7 (1.2 mV); M5 to M6 junctions    (1.0%)
+                            (1 mV)
+   Twiddle table   5.0 mA   as a bank, at five eighths of the current             about 5 mV
+                                                                                  (0.7%)
+   ==============  =======  ====================================================  ==========
+
+The cells' own drop comes on top: the average drop over all cells was 0.3% in ``runs/signoff-2.rst``.
 
 Timing
 ======

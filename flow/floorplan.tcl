@@ -132,18 +132,31 @@ set table_y [snap_down [expr {$core_top - $table_height}] $macro_grid_y]
 place_at [lindex $tables 0] [snap_down [expr {$centre_x - $table_spacing / 2 - $table_width}] $macro_grid_x] $table_y MY
 place_at [lindex $tables 1] [snap_up [expr {$centre_x + $table_spacing / 2}] $macro_grid_x] $table_y R0
 
-# Place the row buffers along the south edge in facing pairs
+# Place the row buffers in one row above the AXI band, each with its own channel
+# The row stands rowbuf_lift above the core's south edge, so that the AXI pins
+# have the whole central stretch of the edge and the port registers sit
+# beneath the buffers. The western four are mirrored so that their pins face
+# east and the eastern four face west, all towards the middle, and each buffer
+# has a channel on its pin side for its own read and write logic. The row keeps
+# rowbuf_bank_margin from the inner banks, whose pins face the central region.
 set rowbuf_width [microns [[[lindex $rowbufs 0] getMaster] getWidth]]
-set pair_width [expr {2 * $rowbuf_width + $rowbuf_channel}]
-set row_width [expr {4 * $pair_width + 3 * $rowbuf_spacing}]
-set x [snap_down [expr {$centre_x - $row_width / 2}] $macro_grid_x]
-foreach {west east} $rowbufs {
-    place_at $west $x $core_bottom MY
-    # Shift the unmirrored buffer by half a track, so that its M4 pins sit between
-    # the M5 tracks as the mirrored one's do; on a track their vias break the
+set rowbuf_y [expr {$core_bottom + $rowbuf_lift}]
+set row_left [expr {$centre_left + $rowbuf_bank_margin}]
+set row_right [expr {$centre_right - $rowbuf_bank_margin}]
+set rowbuf_channel [snap_down [expr {($row_right - $row_left - 8 * $rowbuf_width) / 8}] $macro_grid_x]
+puts [format "floorplan: row buffers at y %.2f um, channel %.3f um on each pin side" $rowbuf_y $rowbuf_channel]
+set x [snap_up $row_left $macro_grid_x]
+foreach rowbuf [lrange $rowbufs 0 3] {
+    place_at $rowbuf $x $rowbuf_y MY
+    set x [snap_up [expr {$x + $rowbuf_width + $rowbuf_channel}] $macro_grid_x]
+}
+set x [snap_down [expr {$row_right - $rowbuf_width}] $macro_grid_x]
+foreach rowbuf [lreverse [lrange $rowbufs 4 7]] {
+    # Shift the unmirrored buffers by half a track, so that their M4 pins sit between
+    # the M5 tracks as the mirrored ones' do; on a track their vias break the
     # end-of-line rules against the buffer's own M4 supply rails.
-    place_at $east [expr {[snap_up [expr {$x + $rowbuf_width + $rowbuf_channel}] $macro_grid_x] + $rowbuf_pin_shift}] $core_bottom R0
-    set x [snap_up [expr {$x + $pair_width + $rowbuf_spacing}] $macro_grid_x]
+    place_at $rowbuf [expr {$x + $rowbuf_pin_shift}] $rowbuf_y R0
+    set x [snap_down [expr {$x - $rowbuf_width - $rowbuf_channel}] $macro_grid_x]
 }
 
 # Cut rows around the macros and insert taps
@@ -191,7 +204,10 @@ set north_pins [concat [port_names ahb_*] [port_names irq] [port_names scan_*] \
     [port_names clk] [port_names hclk] [port_names rst_n] [port_names hresetn]]
 set_io_pin_constraint -pin_names $south_pins -region [format "bottom:%.3f-%.3f" $centre_left $centre_right]
 set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" $centre_left $centre_right]
-place_pins -hor_layers $edge_layers_horizontal -ver_layers $edge_layers_vertical -corner_avoidance 5
+# The least distance spreads the 656 AXI pins over the whole central stretch,
+# two layers deep, in place of a cluster beside their registers.
+place_pins -hor_layers $edge_layers_horizontal -ver_layers $edge_layers_vertical -corner_avoidance 5 \
+    -min_distance $pin_min_distance
 
 # Save the floorplan
 write_db $::env(FLOW_OUTPUT)

@@ -23,8 +23,8 @@ set macro_grid_x 0.432
 set macro_grid_y 2.16
 set channel_width 25.0
 set table_spacing 20.0
-set rowbuf_channel 10.0
-set rowbuf_spacing 12.0
+set rowbuf_lift 10.8
+set rowbuf_bank_margin 20.0
 set rowbuf_pin_shift 0.024
 set macro_halo 2.0
 set tap_cell TAPCELL_ASAP7_75t_L
@@ -34,6 +34,7 @@ set tap_distance 25
 set pass_layer M6
 set edge_layers_horizontal {M4 M6}
 set edge_layers_vertical {M5 M7}
+set pin_min_distance 0.56
 
 # Routing layers
 set signal_layer_min M2
@@ -45,10 +46,33 @@ set clock_layer_max M7
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+set mesh_offset 2.0
+set m6_width 0.288
+set m6_pitch 10.8
+set m6_spacing [expr {$m6_pitch / 2 - $m6_width}]
+set m7_width 0.544
+set m7_pitch 10.8
+set m7_spacing [expr {$m7_pitch / 2 - $m7_width}]
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
+set m8_spacing [expr {$m8_pitch / 2 - $m8_width}]
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
+set m9_spacing [expr {$m9_pitch / 2 - $m9_width}]
+# Cut pitches of the via arrays between straps (x, y)
+set v5_cut_pitch {0.070 0.078}
+set v6_cut_pitch {0.078 0.078}
+set v7_cut_pitch {0.078 0.078}
+set v8_cut_pitch {0.114 0.114}
+# Row buffers' own straps, offsets from each buffer's lower-left corner
+set rowbuf_m5_pitch 1.62
+set rowbuf_m5_offset 0.3
+set rowbuf_m6_pitch 3.24
+set rowbuf_m6_offset 0.5
+set rowbuf_m6_spacing [expr {$rowbuf_m6_pitch / 2 - $m6_width}]
+set rowbuf_m7_pitch 4.32
+set rowbuf_m7_offset 0.5
+set rowbuf_m7_spacing [expr {$rowbuf_m7_pitch / 2 - $m7_width}]
 set m8_resistance 8.4e-3
 set m9_resistance 8.9e-3
 
@@ -96,10 +120,7 @@ set port_buffer BUFx4_ASAP7_75t_L
 # reserve is kept. At a quarter on every layer, 702 gcell edges around the row
 # buffers and in the bank gap overflowed, and at a tenth above M3 still 34.
 set route_layer_adjustments {M2 0.25 M3 0.25 M4 0 M5 0 M6 0 M7 0}
-# Up to six M2 edges in the strip under row buffer 3 stay one track over,
-# because the AXI pins stand about 0.1 um apart beside it. The router sees
-# free tracks there. The count is held to this until the pins are spread.
-set route_max_overflow 6
+set route_max_overflow 0
 set route_time_limit 3600
 
 # Finish

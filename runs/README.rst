@@ -16,6 +16,7 @@ signoff-1   2       sign-off    +65.0    0     +15.0 at FF      1 to 6 (M2) 461 
 signoff-2   2       sign-off    +46.5    0     +14.7 at FF      1 gcell     430   41,196
 grid-2      2       grid, ir    +60.3    n/a   +14.5 at FF      n/a         0     n/a
 grid-3      2       grid, ir    +32.8    n/a   +15.2 at FF      n/a         41    n/a
+layout-3    2       layout      +28.8    0     +15.1 at FF      0           0     41,295
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -24,3 +25,5 @@ the choice of two lanes.
 
 ``grid-2`` and ``grid-3`` are the power-grid trials of
 ``power-grid-trial.rst``, judged on the grid, the drop and the DRC only.
+``layout-3`` is the changed floorplan and grid of ``layout-3.rst``, judged on
+the layout classes; its WNS and hold are the flow's figures after the ECO.
