@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec early ci ci-function ci-model ci-units ci-flow ci-lec units picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -115,7 +115,7 @@ lec: $(PLACED)
 # Early sign-off on the placed DEF
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/6_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACE_DIR)/6_detail_place.def
 
 # Flow through placement with its checks
 
@@ -129,7 +129,7 @@ model:
 	python3 model/gpa_model.py cycles
 
 sim:
-	$(SIM) -f tb/files.f --top gpa_tb --seed 1
+	$(SIM) $(SIM_FILE_LIST) tb/files.f $(SIM_TOP) gpa_tb $(SIM_SEED)
 
 # Unit testbenches
 UNIT_BENCHES := mulmod strip cornerturn
@@ -144,21 +144,21 @@ units: $(addprefix unit-,$(UNIT_BENCHES)) $(addprefix conflict-,$(CONFLICT_RUNS)
 unit-%:
 	@mkdir -p $(UNIT_BENCH_DIR)
 	@echo "units: gpa_$*_tb"
-	@$(SIM) $(UNIT_FILES_$*) tests/gpa_$*_tb.sv --top gpa_$*_tb --seed 1 > $(UNIT_BENCH_DIR)/$*.log 2>&1; tail -2 $(UNIT_BENCH_DIR)/$*.log
+	@$(SIM) $(UNIT_FILES_$*) tests/gpa_$*_tb.sv $(SIM_TOP) gpa_$*_tb $(SIM_SEED) > $(UNIT_BENCH_DIR)/$*.log 2>&1; tail -2 $(UNIT_BENCH_DIR)/$*.log
 	@tail -1 $(UNIT_BENCH_DIR)/$*.log | grep -qx "BENCH PASS"
 
 # Double-booked schedules, which pass only when the bank assertion stops them
 conflict-%:
 	@mkdir -p $(UNIT_BENCH_DIR)
 	@echo "units: gpa_strip_tb +test=conflict_$* must fire the bank assertion"
-	@! $(SIM) $(UNIT_FILES_strip) tests/gpa_strip_tb.sv --top gpa_strip_tb --seed 1 +test=conflict_$* > $(UNIT_BENCH_DIR)/conflict_$*.log 2>&1
+	@! $(SIM) $(UNIT_FILES_strip) tests/gpa_strip_tb.sv $(SIM_TOP) gpa_strip_tb $(SIM_SEED) +test=conflict_$* > $(UNIT_BENCH_DIR)/conflict_$*.log 2>&1
 	@grep -m1 "gpa_strip: two" $(UNIT_BENCH_DIR)/conflict_$*.log
 
 # Continuous integration
 # Each part below is a step of scripts/ci.sh, which runs them all and counts
 # the passed and failed ones.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 ci-model:
 	python3 model/gpa_model.py selftest
@@ -175,4 +175,3 @@ ci:
 # Back-end stages and the project's own sign-off checks
 include flow/backend.mk
 include scripts/checks.mk
-signoff: own-checks

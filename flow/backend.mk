@@ -1,6 +1,6 @@
 # Back-end stages
 
-.PHONY: cts route eco finish gds views signoff signoff-command signoff-clock clock-report layout-picture
+.PHONY: cts route eco finish gds views signoff signoff-command signoff-clock clock-report layout-picture pin-tables lec-final
 
 # Libraries at the fast and typical corners
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -65,30 +65,56 @@ $(FINAL_GDS): $(FINAL_ODB) scripts/stream_gds.py
 
 gds: $(FINAL_GDS)
 
-# Hand-off views, one session a corner
-# The views' constraints leave out the port drivers, which the timing model
-# would otherwise count into every arc.
-VIEWS_SDC := $(VIEWS_DIR)/$(TOP)_views.sdc
+# Equivalence of the hand-off netlist
+LEC_FINAL_DIR := $(BUILD)/lec_final
+lec-final: $(VIEWS_DIR)/$(TOP)_func_ss.lib
+	$(RUN) $(LEC) $(TOP) $(VIEWS_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(LEC_FINAL_DIR) "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_SOURCES)
+
+# Hand-off views, one session a corner and mode
+# The timing models' constraints leave out the port drivers, which the model
+# would otherwise count into every arc. The hand-off SDC keeps them.
 VIEW_CORNERS := ss tt ff
 VIEW_LIBS_ss = $(SLOW_LIBS)
 VIEW_LIBS_tt = $(TYPICAL_LIBS)
 VIEW_LIBS_ff = $(FAST_LIBS)
+VIEW_SDC_func = $(FUNC_SDC)
+VIEW_SDC_shift = $(SHIFT_SDC)
 
-$(VIEWS_SDC): $(FUNC_SDC)
+$(VIEWS_DIR)/model_%.sdc: $(VIEW_SDC_func) $(VIEW_SDC_shift)
 	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $(VIEW_SDC_$*) > $@
 
-$(VIEWS_DIR)/$(TOP)_%.lib: $(FINAL_ODB) $(VIEWS_SDC) flow/views.tcl
-	$(FLOW_ENV) FLOW_LIBS="$(VIEW_LIBS_$*) $(MACRO_LIBS)" FLOW_SDC=$(VIEWS_SDC) FLOW_INPUT=$(FINAL_ODB) \
-	VIEW_CORNER=$* VIEW_DIR=$(VIEWS_DIR) $(RUN) $(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(VIEWS_DIR)/views_$*.log; exit 1; }
+# view_rule(mode, corner)
+define view_rule
+$(VIEWS_DIR)/$(TOP)_$(1)_$(2).lib: $(FINAL_ODB) $(VIEWS_DIR)/model_$(1).sdc flow/views.tcl $(if $(filter shift,$(1)),$(VIEWS_DIR)/$(TOP)_func_$(2).lib)
+	$$(FLOW_ENV) FLOW_LIBS="$$(VIEW_LIBS_$(2)) $$(MACRO_LIBS)" FLOW_SDC=$(VIEWS_DIR)/model_$(1).sdc FLOW_INPUT=$(FINAL_ODB) \
+	VIEW_CORNER=$(2) VIEW_MODE=$(1) VIEW_DIR=$(VIEWS_DIR) $$(RUN) $$(PNR) flow/views.tcl > $(VIEWS_DIR)/views_$(1)_$(2).log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_$(1)_$(2).log; exit 1; }
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_rule,func,$(corner))))
+$(eval $(call view_rule,shift,ss))
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib)
+$(VIEWS_DIR)/$(TOP)_%.sdc: $(FINAL_ODB) flow/views_sdc.tcl $(FUNC_SDC) $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	$(FLOW_ENV) FLOW_SDC=$(VIEW_SDC_$*) FLOW_INPUT=$(FINAL_ODB) VIEW_SDC=$@ \
+	$(RUN) $(PNR) flow/views_sdc.tcl > $(VIEWS_DIR)/views_sdc_$*.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_sdc_$*.log; exit 1; }
 
-# Picture of the routed layout
+$(VIEWS_DIR)/$(TOP).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_func_$(corner).lib) $(VIEWS_DIR)/$(TOP)_shift_ss.lib \
+  $(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP)_shift.sdc $(VIEWS_DIR)/$(TOP).gds
+views: $(VIEW_FILES)
+	@ls -l $(VIEWS_DIR)
+
+# Picture of the finished layout
+# Signal wiring on M2 to M7 without the cells and the M8 and M9 mesh, macros
+# outlined and named.
 LAYOUT_PNG := doc/layout.png
-layout-picture: $(DETAIL_ROUTE_ODB)
-	PICTURE_DEF=$(ROUTE_DIR)/9_detail_route.def PICTURE_PNG=$(LAYOUT_PNG) $(RUN) env $(PICTURE) scripts/draw_routed.tcl
+layout-picture: $(FINAL_ODB)
+	$(RUN) $(PYTHON_EXE) scripts/draw_final.py --def $(FINAL_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(STREAM_LEFS) --top $(TOP) --width 900 --out $(LAYOUT_PNG)
 	@ls -l $(LAYOUT_PNG)
 
 # Full sign-off from a clean checkout
@@ -101,16 +127,27 @@ SIGNOFF_STATUS := $(BUILD)/signoff_full.status
 CLOCK_STATUS := $(FINISH_DIR)/clock_report.status
 
 signoff-command: $(FINAL_GDS) views
-	$(RUN) signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR) 2>&1 | tee $(BUILD)/signoff_full.log; \
-	echo $$? > $(SIGNOFF_STATUS)
+	{ $(RUN) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
+	  echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(BUILD)/signoff_full.log
 
 signoff-clock: $(FINAL_ODB)
-	$(BACKEND_ENV) CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINISH_DIR)/$(TOP).spef $(RUN) $(PNR) scripts/report_clock_tree.tcl 2>&1 \
-	| grep "^clock report:" | tee $(FINISH_DIR)/clock_report.txt; echo $$? > $(CLOCK_STATUS)
+	{ $(BACKEND_ENV) CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(FINISH_DIR)/$(TOP).spef $(RUN) $(PNR) scripts/report_clock_tree.tcl; \
+	  echo $$? > $(CLOCK_STATUS); } 2>&1 | grep "^clock report:" | tee $(FINISH_DIR)/clock_report.txt
 
+# The project's own checks run in a second make, which reads the finished
+# layout's files once they exist.
+OWN_SIGNOFF_CHECKS := own-checks lec-final check-views bank-latency-note
 signoff: signoff-command signoff-clock check-floorplan check-placed
 	@failed=0; \
+	for target in $(OWN_SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
+	done; \
 	for status in $(SIGNOFF_STATUS) $(CLOCK_STATUS); do [ "$$(cat $$status)" = 0 ] || { echo "signoff: $$status is $$(cat $$status)"; failed=1; }; done; \
 	if grep -h "check: FAIL" $(PLACE_DIR)/check_floorplan.txt $(PLACE_DIR)/check_placed.txt; then failed=1; fi; \
 	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log; \
 	exit $$failed
+
+# Pin order tables for the neighbours and the NoC, from the final DEF
+PIN_TABLES_DIR := doc/pins
+pin-tables: $(FINAL_ODB)
+	python3 scripts/pin_tables.py --def $(FINAL_DEF) --commit $$(git rev-parse --short HEAD) --out $(PIN_TABLES_DIR)

@@ -1,7 +1,8 @@
 # Own checks
 
 .PHONY: own-checks check-scan-shift check-control-x check-vt-mix check-passthru-stages \
-  check-bank-latency check-bank-latency-sim check-bank-latency-timing check-clock-slew
+  check-bank-latency check-bank-latency-sim check-bank-latency-rtl check-bank-latency-netlist check-bank-latency-timing \
+  bank-latency-note check-clock-slew
 
 CHECKS_DIR = $(BUILD)/checks
 CHECKS_THREADS ?= 4
@@ -28,7 +29,7 @@ check-scan-shift:
 	@tclsh scripts/check_scan_shift.tcl $(CHECKS_NETLIST) $(CHECKS_DIR)/scan
 	@echo "scan: simulating $(CHECKS_NETLIST)"
 	@$(SIM_GATES) $(CHECKS_DIR)/scan/cells.v $(CHECKS_CELL_MODELS) $(CHECKS_NETLIST) tests/gpa_scan_shift_tb.sv \
-	  -f $(CHECKS_DIR)/scan/chains.f --top gpa_scan_shift_tb > $(CHECKS_DIR)/scan/sim.log 2>&1 \
+	  $(SIM_FILE_LIST) $(CHECKS_DIR)/scan/chains.f $(SIM_TOP) gpa_scan_shift_tb > $(CHECKS_DIR)/scan/sim.log 2>&1 \
 	  || { grep "^scan:" $(CHECKS_DIR)/scan/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/scan/sim.log | tail -5; echo "scan: FAIL"; exit 1; }
 	@grep "^scan:" $(CHECKS_DIR)/scan/sim.log
 	@grep -q "^scan: pass" $(CHECKS_DIR)/scan/sim.log
@@ -37,7 +38,7 @@ check-scan-shift:
 check-control-x:
 	@mkdir -p $(CHECKS_DIR)/control
 	@echo "control: simulating the RTL from an unknown state"
-	@$(SIM) $(CHECKS_RTL) $(CHECKS_CELL_MODELS) tests/gpa_control_x_tb.sv --top gpa_control_x_tb --seed 1 \
+	@$(SIM) $(CHECKS_RTL) $(CHECKS_CELL_MODELS) tests/gpa_control_x_tb.sv $(SIM_TOP) gpa_control_x_tb $(SIM_SEED) \
 	  > $(CHECKS_DIR)/control/sim.log 2>&1 \
 	  || { grep "^control:" $(CHECKS_DIR)/control/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/control/sim.log | tail -5; echo "control: FAIL"; exit 1; }
 	@grep "^control:" $(CHECKS_DIR)/control/sim.log
@@ -56,25 +57,85 @@ check-passthru-stages:
 	@grep -q "^pass-through: pass" $(CHECKS_DIR)/passthru.log
 
 # Bank read latency, in simulation and in timing
+CHECKS_LATENCY_DIR = $(CHECKS_DIR)/latency
 CHECKS_LATENCY_FILES = $(filter %/gpa_pkg.sv %/gpa_clkgate.sv %/gpa_mulmod.sv %/gpa_bank.sv %/gpa_strip.sv %/gpa_lane.sv,$(CHECKS_RTL))
+CHECKS_LATENCY_BENCH = tb/gpa_tb_pkg.sv tb/gpa_axi_memory.sv tb/gpa_ahb_host.sv tests/gpa_bank_latency_workload_tb.sv
+CHECKS_LATENCY_SPEF ?= $(or $(CHECKS_SPEF),$(if $(filter $(BUILD)/finish/%,$(CHECKS_ODB)),$(wildcard $(BUILD)/finish/$(TOP).spef)))
+CHECKS_LANES = $(shell sed -n -E 's/^ *parameter int LANES = ([0-9]+).*/\1/p' $(filter %/gdynia_pa.sv,$(CHECKS_RTL)))
 
-check-bank-latency: check-bank-latency-sim check-bank-latency-timing
+# Netlist instances that the workload bench observes, and the lines that it includes for them
+LATENCY_INSTANCES = ^ *[A-Za-z0-9_]+ \\(g_lane\[[0-9]+\]\.u_lane\.operand_q|u_seq\.lane_req_(valid|write|bank|addr)|u_stream\.st_req_(valid|write|bank|addr)|u_strip\.stream_rd_q|u_strip\.g_bank\[[0-9]+\]\.u_bank\.u_ram )[^ ]*
+LATENCY_LANE_REGISTER = s/^ *(SDFH|DFFHQN)[A-Za-z0-9_]* (\\g_lane\[([0-9]+)\]\.u_lane\.([a-z_]+)([][0-9]+)[^ ]*)$$/assign \4[\3]\5 = !dut.\2 .QN;/
+LATENCY_UNIT_REGISTER = s/^ *(SDFH|DFFHQN)[A-Za-z0-9_]* (\\u_[a-z]+\.([a-z_]+)([][0-9]+)[^ ]*)$$/assign \3\4 = !dut.\2 .QN;/
+LATENCY_BANK_PINS = s/^ *[A-Za-z0-9_]+ (\\u_strip\.g_bank\[([0-9]+)\]\.u_bank\.u_ram) *$$/assign bank_ce[\2] = dut.\1 .ce_in;\nassign bank_we[\2] = dut.\1 .we_in;\nassign bank_addr[\2] = dut.\1 .addr_in;\nassign bank_rdata[\2] = dut.\1 .rd_out;/
 
+check-bank-latency: check-bank-latency-sim check-bank-latency-rtl check-bank-latency-netlist check-bank-latency-timing
+
+# One read at a time through the strip memory and the lanes
 check-bank-latency-sim:
-	@mkdir -p $(CHECKS_DIR)/latency
-	@echo "latency: simulating the strip and the lanes"
-	@$(SIM) $(CHECKS_LATENCY_FILES) $(CHECKS_CELL_MODELS) tests/gpa_bank_latency_tb.sv --top gpa_bank_latency_tb --seed 1 \
-	  > $(CHECKS_DIR)/latency/sim.log 2>&1 \
-	  || { grep "^latency:" $(CHECKS_DIR)/latency/sim.log; grep -i -E "error|fatal" $(CHECKS_DIR)/latency/sim.log | tail -5; echo "latency: FAIL"; exit 1; }
-	@grep "^latency:" $(CHECKS_DIR)/latency/sim.log
-	@grep -q "^latency: pass" $(CHECKS_DIR)/latency/sim.log
+	@mkdir -p $(CHECKS_LATENCY_DIR)
+	@test -n "$(CHECKS_LANES)" || { echo "latency: FAIL no LANES parameter found in the top module"; exit 1; }
+	@echo "latency: simulating the strip and $(CHECKS_LANES) lanes"
+	@$(RUN) $(SIM) $(CHECKS_LATENCY_FILES) $(CHECKS_CELL_MODELS) tests/gpa_bank_latency_tb.sv $(SIM_TOP) gpa_bank_latency_tb $(SIM_SEED) \
+	  $(SIM_PARAMETER) LANES=$(CHECKS_LANES) +note=$(CHECKS_LATENCY_DIR)/unit.rst > $(CHECKS_LATENCY_DIR)/sim.log 2>&1 \
+	  || { grep "^latency:" $(CHECKS_LATENCY_DIR)/sim.log; grep -i -E "error|fatal" $(CHECKS_LATENCY_DIR)/sim.log | grep -v "^latency:" | tail -5; echo "latency: FAIL"; exit 1; }
+	@grep "^latency:" $(CHECKS_LATENCY_DIR)/sim.log
+	@grep -q "^latency: pass" $(CHECKS_LATENCY_DIR)/sim.log
 
+# A block's first strips on the RTL, observed at the request and station registers
+check-bank-latency-rtl:
+	@mkdir -p $(CHECKS_LATENCY_DIR)
+	@test -n "$(CHECKS_LANES)" || { echo "latency: FAIL no LANES parameter found in the top module"; exit 1; }
+	@echo "latency: simulating the RTL under a workload"
+	@$(RUN) $(SIM) $(CHECKS_RTL) $(CHECKS_CELL_MODELS) $(CHECKS_LATENCY_BENCH) $(SIM_DEFINE) BANK_LATENCY_RTL $(SIM_TOP) gpa_bank_latency_workload_tb $(SIM_SEED) \
+	  $(SIM_PARAMETER) LANES=$(CHECKS_LANES) +note=$(CHECKS_LATENCY_DIR)/rtl.rst > $(CHECKS_LATENCY_DIR)/rtl.log 2>&1 \
+	  || { grep "^latency:" $(CHECKS_LATENCY_DIR)/rtl.log; grep -i -E "error|fatal" $(CHECKS_LATENCY_DIR)/rtl.log | grep -v "^latency:" | tail -5; echo "latency: FAIL"; exit 1; }
+	@grep "^latency:" $(CHECKS_LATENCY_DIR)/rtl.log
+	@grep -q "^latency: pass" $(CHECKS_LATENCY_DIR)/rtl.log
+
+# The same workload on the netlist, observed at its registers and bank macros by their instance names
+check-bank-latency-netlist:
+	@mkdir -p $(CHECKS_LATENCY_DIR)/netlist
+	@test -n "$(CHECKS_LANES)" || { echo "latency: FAIL no LANES parameter found in the top module"; exit 1; }
+	@test -f "$(CHECKS_NETLIST)" || { echo "latency: FAIL no netlist $(CHECKS_NETLIST)"; exit 1; }
+	@echo "latency: writing the cell models of $(CHECKS_NETLIST)"
+	@$(RUN) tclsh scripts/check_scan_shift.tcl $(CHECKS_NETLIST) $(CHECKS_LATENCY_DIR)/netlist > $(CHECKS_LATENCY_DIR)/netlist/cells.log 2>&1 \
+	  || { tail -3 $(CHECKS_LATENCY_DIR)/netlist/cells.log; echo "latency: FAIL no cell models"; exit 1; }
+	@grep -o -E '$(LATENCY_INSTANCES)' $(CHECKS_NETLIST) \
+	  | sed -E -e '$(LATENCY_LANE_REGISTER)' -e '$(LATENCY_UNIT_REGISTER)' -e '$(LATENCY_BANK_PINS)' \
+	  > $(CHECKS_LATENCY_DIR)/netlist/bank_latency_netlist.svh
+	@! grep -v "^assign" $(CHECKS_LATENCY_DIR)/netlist/bank_latency_netlist.svh \
+	  || { echo "latency: FAIL the instances above are of a kind that the bench cannot read"; exit 1; }
+	@echo "latency: observing $$(grep -c QN $(CHECKS_LATENCY_DIR)/netlist/bank_latency_netlist.svh) registers and $$(grep -c ce_in $(CHECKS_LATENCY_DIR)/netlist/bank_latency_netlist.svh) bank macros"
+	@echo "latency: simulating $(CHECKS_NETLIST) under a workload"
+	@$(RUN) $(SIM_GATES) $(CHECKS_LATENCY_DIR)/netlist/cells.v $(CHECKS_CELL_MODELS) $(CHECKS_NETLIST) $(CHECKS_LATENCY_BENCH) \
+	  $(SIM_INCLUDE)$(CHECKS_LATENCY_DIR)/netlist $(SIM_TOP) gpa_bank_latency_workload_tb $(SIM_SEED) \
+	  $(SIM_PARAMETER) LANES=$(CHECKS_LANES) +note=$(CHECKS_LATENCY_DIR)/netlist.rst > $(CHECKS_LATENCY_DIR)/netlist.log 2>&1 \
+	  || { grep "^latency:" $(CHECKS_LATENCY_DIR)/netlist.log; grep -i -E "error|fatal" $(CHECKS_LATENCY_DIR)/netlist.log | grep -v "^latency:" | tail -5; echo "latency: FAIL"; exit 1; }
+	@grep "^latency:" $(CHECKS_LATENCY_DIR)/netlist.log
+	@grep -q "^latency: pass" $(CHECKS_LATENCY_DIR)/netlist.log
+
+# Setup at SS and hold at FF into every station of every bank's read path
 check-bank-latency-timing:
-	@mkdir -p $(CHECKS_DIR)
-	@$(CHECKS_LAYOUT_ENV) $(RUN) $(PNR) scripts/check_bank_latency.tcl > $(CHECKS_DIR)/bank_timing.log 2>&1 \
-	  || { grep "^bank timing:" $(CHECKS_DIR)/bank_timing.log; grep -i -E "error|fatal" $(CHECKS_DIR)/bank_timing.log | tail -5; echo "bank timing: FAIL"; exit 1; }
+	@mkdir -p $(CHECKS_LATENCY_DIR)
+	@$(CHECKS_LAYOUT_ENV) CHECK_SPEF=$(CHECKS_LATENCY_SPEF) CHECK_LANES=$(CHECKS_LANES) CHECK_NOTE=$(CHECKS_LATENCY_DIR)/timing.rst \
+	  $(RUN) $(PNR) scripts/check_bank_latency.tcl > $(CHECKS_DIR)/bank_timing.log 2>&1 \
+	  || { grep "^bank timing:" $(CHECKS_DIR)/bank_timing.log; grep -i -E "error|fatal" $(CHECKS_DIR)/bank_timing.log | grep -v "^bank timing:" | tail -5; echo "bank timing: FAIL"; exit 1; }
 	@grep "^bank timing:" $(CHECKS_DIR)/bank_timing.log | tee $(CHECKS_DIR)/bank_timing.txt
 	@grep -q "^bank timing: pass" $(CHECKS_DIR)/bank_timing.log
+
+# The note's tables, with the run that gave them
+bank-latency-note: check-bank-latency
+	@for part in unit rtl netlist timing; do \
+	  test -s $(CHECKS_LATENCY_DIR)/$$part.rst || { echo "latency: FAIL no table $(CHECKS_LATENCY_DIR)/$$part.rst"; exit 1; }; \
+	done
+	@{ echo "Bank read latency"; echo "================="; echo; \
+	  echo "A latency counts the cycles from a read's request register to the word in the lane's operand register"; \
+	  echo "or the stream read register. The figures below come from commit $$(git describe --always --dirty 2>/dev/null || echo unknown)"; \
+	  echo "and build folder $(BUILD), with the netlist $(CHECKS_NETLIST), the database $(CHECKS_ODB),"; \
+	  echo "$(if $(CHECKS_LATENCY_SPEF),the parasitics $(CHECKS_LATENCY_SPEF) and )the constraints $(CHECKS_TIMING_SDC)."; echo; \
+	  for part in unit rtl netlist timing; do cat $(CHECKS_LATENCY_DIR)/$$part.rst; echo; done; } > $(CHECKS_LATENCY_DIR)/note.rst
+	@echo "latency: wrote $(CHECKS_LATENCY_DIR)/note.rst"
 
 # Clock-path slew, measured only where a constraint sets a limit on it
 check-clock-slew:
@@ -85,3 +146,68 @@ check-clock-slew:
 	else \
 	  echo "clock slew: pass, no SDC sets set_max_transition -clock_path, so no clock-path limit applies"; \
 	fi
+
+# Hand-off views read back
+# Pin shapes must agree to 5 nm, which covers the rounding between the LEF's
+# 1 nm grid and the GDS's 0.25 nm and stays far under the 24 nm pin width.
+# A model slack may differ from flat timing by 5 ps at most. That is under the
+# 8 ps hold uncertainty, so an error within it stays inside a margin that the
+# constraints already hold.
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_CHECK_SUMMARY = $(VIEWS_DIR)/check_views.txt
+VIEWS_CHECK_ODB ?= $(FINAL_ODB)
+VIEWS_CHECK_SPEF ?= $(FINISH_DIR)/$(TOP).spef
+VIEWS_CHECK_CORNERS := ss ff
+VIEWS_CHECK_PORTS := axi_rdata[0] axi_araddr[0] pt_in_data[0] pt_out_data[0] ahb_hwdata[0]
+VIEWS_PIN_TOLERANCE := 0.005
+VIEWS_TIMING_TOLERANCE := 5
+VIEWS_CHECK_TIMEOUT := 900
+VIEWS_TIMING_ENV = $(FLOW_ENV) CHECK_CORNER=$* CHECK_SDC=$(VIEWS_DIR)/model_func.sdc CHECK_PORTS="$(VIEWS_CHECK_PORTS)" \
+  CHECK_FIGURES=$(VIEWS_CHECK_DIR)/flat_$*.txt CHECK_DIR=$(VIEWS_CHECK_DIR) CHECK_TOLERANCE=$(VIEWS_TIMING_TOLERANCE)
+
+.PHONY: check-views check-views-layout $(addprefix check-views-timing-,$(VIEWS_CHECK_CORNERS))
+
+# LEF against GDS: outline, signal pins and supply pins
+check-views-layout:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/layout.log
+	@timeout $(VIEWS_CHECK_TIMEOUT) $(RUN) $(PYTHON_EXE) scripts/check_lef_gds.py --lef $(VIEWS_DIR)/$(TOP).lef --gds $(VIEWS_DIR)/$(TOP).gds \
+	  --tech $(PLATFORM)/KLayout/asap7.lyt --top $(TOP) --supply VDD VSS --supply-layer M9 --tolerance $(VIEWS_PIN_TOLERANCE) \
+	  > $(VIEWS_CHECK_DIR)/layout.log 2>&1 \
+	  || { grep "^views:" $(VIEWS_CHECK_DIR)/layout.log; grep -v "^views:" $(VIEWS_CHECK_DIR)/layout.log | tail -5; echo "views: FAIL layout check"; exit 1; }
+	@grep "^views:" $(VIEWS_CHECK_DIR)/layout.log
+	@grep -q "^views: pass" $(VIEWS_CHECK_DIR)/layout.log
+
+# Timing model against flat routed timing, one corner and one session at a time
+$(addprefix check-views-timing-,$(VIEWS_CHECK_CORNERS)): check-views-timing-%:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@rm -f $(VIEWS_CHECK_DIR)/flat_$*.txt $(VIEWS_CHECK_DIR)/flat_$*.log $(VIEWS_CHECK_DIR)/model_$*.log
+	@$(VIEWS_TIMING_ENV) FLOW_LIBS="$(VIEW_LIBS_$*) $(MACRO_LIBS)" CHECK_SIDE=flat CHECK_ODB=$(VIEWS_CHECK_ODB) CHECK_SPEF=$(VIEWS_CHECK_SPEF) \
+	  timeout $(VIEWS_CHECK_TIMEOUT) $(RUN) $(PNR) scripts/check_timing_model.tcl > $(VIEWS_CHECK_DIR)/flat_$*.log 2>&1 \
+	  || { grep "^views:" $(VIEWS_CHECK_DIR)/flat_$*.log; grep -i -E "error|fatal" $(VIEWS_CHECK_DIR)/flat_$*.log | grep -v "^views:" | tail -5; echo "views: FAIL $* flat timing"; exit 1; }
+	@grep "^views:" $(VIEWS_CHECK_DIR)/flat_$*.log
+	@$(VIEWS_TIMING_ENV) FLOW_LIBS="$(MACRO_LIBS)" CHECK_SIDE=model CHECK_MODEL=$(VIEWS_DIR)/$(TOP)_func_$*.lib \
+	  timeout $(VIEWS_CHECK_TIMEOUT) $(RUN) $(PNR) scripts/check_timing_model.tcl > $(VIEWS_CHECK_DIR)/model_$*.log 2>&1 \
+	  || { grep "^views:" $(VIEWS_CHECK_DIR)/model_$*.log; grep -i -E "error|fatal" $(VIEWS_CHECK_DIR)/model_$*.log | grep -v "^views:" | tail -5; echo "views: FAIL $* timing model"; exit 1; }
+	@grep "^views:" $(VIEWS_CHECK_DIR)/model_$*.log
+	@grep -q "^views: pass" $(VIEWS_CHECK_DIR)/model_$*.log
+
+# Every check, then a summary for the run record
+# Each check runs even after another failed, and the summary says which failed.
+VIEWS_PROGRESS := ^views: (reading|layer map|wrapper|wrote)
+check-views:
+	@mkdir -p $(VIEWS_CHECK_DIR)
+	@failed=""; \
+	for check in layout $(addprefix timing-,$(VIEWS_CHECK_CORNERS)); do \
+	  $(MAKE) --no-print-directory check-views-$$check || failed="$$failed $$check"; \
+	done; \
+	{ echo "Hand-off views read back"; echo; \
+	  echo "views: $(VIEWS_DIR) at commit $$(git describe --always --dirty 2>/dev/null || echo unknown), flat timing on $(VIEWS_CHECK_ODB) with $(VIEWS_CHECK_SPEF)"; \
+	  grep -h "^views:" $(VIEWS_CHECK_DIR)/layout.log 2>/dev/null | grep -v -E "$(VIEWS_PROGRESS)"; \
+	  for corner in $(VIEWS_CHECK_CORNERS); do grep -h "^views:" $(VIEWS_CHECK_DIR)/model_$$corner.log 2>/dev/null \
+	    || grep -h "^views:" $(VIEWS_CHECK_DIR)/flat_$$corner.log 2>/dev/null; done | grep -v -E "$(VIEWS_PROGRESS)"; \
+	  echo "views: not compared here: the tt and shift_ss models, the netlist, the SPEF and the SDC views"; \
+	  if [ -n "$$failed" ]; then echo "views: FAIL, failed checks:$$failed"; else echo "views: pass, every check passed"; fi; \
+	} > $(VIEWS_CHECK_SUMMARY); \
+	echo "views: wrote $(VIEWS_CHECK_SUMMARY)"; \
+	[ -z "$$failed" ]

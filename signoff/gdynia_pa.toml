@@ -2,10 +2,14 @@
 include = "signoff/gdynia_pa.limits.toml"
 design = "design.json"
 
+# Build folder of the layout under judgement (make passes its BUILD)
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/gdynia_pa.v"
-def = "build/finish/gdynia_pa.def"
-gds = "build/finish/gdynia_pa.gds"
+synth = "$build/synth/gdynia_pa.v"
+def = "$build/finish/gdynia_pa.def"
+gds = "$build/finish/gdynia_pa.gds"
 
 # Strip banks
 [[macro]]

@@ -3,11 +3,12 @@ module gpa_bank_latency_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int LANES = 4;
+  parameter int LANES = 2;
+  parameter int LATENCY = 6;
+
   localparam int BANKS = 8;
   localparam int CHANNELS = 2;
   localparam int SOURCES = LANES + CHANNELS;
-  localparam int LATENCY = 6;
   localparam int LIMIT = 12;
   localparam real PERIOD = 0.943;
 
@@ -155,8 +156,51 @@ module gpa_bank_latency_tb;
     end
   endtask
 
+  function automatic string source_name(int source);
+    if (source < LANES) return $sformatf("lane %0d", source);
+    return $sformatf("stream %0d", source - LANES);
+  endfunction
+
+  function automatic string pad(string text, int width);
+    while (text.len() < width) text = {text, " "};
+    return text;
+  endfunction
+
+  function automatic string trim(string text);
+    while (text.len() > 0 && text[text.len() - 1] == " ") text = text.substr(0, text.len() - 2);
+    return text;
+  endfunction
+
+  // Write the table as reStructuredText
+  task automatic write_note(string path);
+    int file;
+    string rule;
+    string row;
+    file = $fopen(path, "w");
+    if (file == 0) begin
+      $display("latency: FAIL, cannot write %s", path);
+      $fatal(1);
+    end
+    $fwrite(file, ".. table:: Bank read latency in cycles, one read at a time (RTL of the strip memory and lanes)\n\n");
+    rule = "   ====";
+    for (int source = 0; source < SOURCES; source++) rule = {rule, "  ========"};
+    row = "   Bank";
+    for (int source = 0; source < SOURCES; source++) row = {row, "  ", pad(source_name(source), 8)};
+    $fwrite(file, "%s\n%s\n%s\n", rule, trim(row), rule);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      row = {"   ", pad($sformatf("%0d", bank), 4)};
+      for (int source = 0; source < SOURCES; source++) begin
+        row = {row, "  ", pad(latency[bank][source] < 0 ? "none" : $sformatf("%0d", latency[bank][source]), 8)};
+      end
+      $fwrite(file, "%s\n", trim(row));
+    end
+    $fwrite(file, "%s\n", rule);
+    $fclose(file);
+  endtask
+
   initial begin
     string line;
+    string note;
     $display("latency: strip with %0d lanes and %0d stream channels, clk %0.3f ns", LANES, CHANNELS, PERIOD);
     repeat (4) @(posedge clk);
     @(negedge clk);
@@ -179,17 +223,17 @@ module gpa_bank_latency_tb;
 
     // Report the table
     line = "latency: bank";
-    for (int l = 0; l < LANES; l++) line = {line, $sformatf("  lane %0d", l)};
-    for (int c = 0; c < CHANNELS; c++) line = {line, $sformatf("  stream %0d", c)};
-    $display("%s", line);
+    for (int source = 0; source < SOURCES; source++) line = {line, "  ", pad(source_name(source), 8)};
+    $display("%s", trim(line));
     for (int bank = 0; bank < BANKS; bank++) begin
       line = $sformatf("latency: %4d", bank);
       for (int source = 0; source < SOURCES; source++) begin
-        line = {line, $sformatf(source < LANES ? "  %6d" : "  %8d", latency[bank][source])};
+        line = {line, "  ", pad($sformatf("%0d", latency[bank][source]), 8)};
         if (latency[bank][source] != LATENCY) errors++;
       end
-      $display("%s", line);
+      $display("%s", trim(line));
     end
+    if ($value$plusargs("note=%s", note)) write_note(note);
 
     if (errors == 0) begin
       $display("latency: pass, every bank returns to every lane and stream channel in %0d cycles", LATENCY);
