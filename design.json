@@ -76,7 +76,8 @@
       "+test=axi_backpressure",
       "+test=r_extremes",
       "+test=k128",
-      "+test=k256"
+      "+test=k256",
+      "+test=first_pass"
     ]
   },
   "spec": "doc/spec.rst",
