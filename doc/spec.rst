@@ -160,7 +160,8 @@ Units
    Pass-through    ``gpa_passthru``        1,060   two stages for the neighbor's 265-bit bus, no reset
    ==============  ======================  ======  ===================================================
 
-The design has 62,004 cells and 16,988 registers in all. SRAMs, clock gates and synchronizers sit
+The design had 62,004 cells and 16,988 registers in all at the trial synthesis, and has 61,524 cells
+and 16,988 registers after the lane change of ``runs/rtl-change-1.rst``. SRAMs, clock gates and synchronizers sit
 behind the wrappers ``gpa_bank``, ``gpa_rowbuf``, ``gpa_twtable``, ``gpa_clkgate``, ``gpa_sync`` and
 ``gpa_reset_sync``.
 
@@ -436,8 +437,11 @@ Throughput
 
 Each lane does one butterfly or one factor multiply per cycle. Only divisors of the eight-vector strip
 keep every lane busy, so LANES is 2 or 4. The trial synthesis of both counts (runs/synthesis-1.rst)
-gave 62,004 cells at LANES = 2 against 84,450 at LANES = 4, for a planned size of about 52,000 cells.
-LANES is therefore 2, the count nearer the planned size.
+gave 62,004 cells at LANES = 2 against 84,450 at LANES = 4, for a first planned size of about 52,000
+cells. LANES is therefore 2, the count nearer that size, and the planned size is corrected to the
+two-lane build: about 61,500 cells in synthesis (61,524 after the lane change of
+``runs/rtl-change-1.rst``), which layout brings to about 92,000 placed instances with the scan
+swap, the clock tree, repair buffers and taps.
 
 With lockstep lanes a pass costs
 
@@ -843,7 +847,9 @@ strip bank at 5 mW and every other macro at 2 mW, which is 60 mW. The sign-off c
 to each macro's own Liberty power. Every macro clock pin takes about 2.85 mW at 1.06 GHz (1.345 pJ an
 edge), and the 18 macros have 26 clock pins (each row buffer has a read and a write clock), which adds
 about 74 mW. The grid is therefore sized for about 136 mW of macros, not 60. The stated figures are a
-floor at full load.
+floor at full load. The sign-off power analysis of the release layout gave 180.6 mW at TT over the
+workload run (test=workload), of which 137.1 mW in the macros, 9.5 mW in the clock network and 2.5 mW
+of leakage, and a static drop of 1.17% on VDD and 0.98% on VSS (``runs/signoff-3.rst``).
 
 The expected drop of each macro class follows from the currents that the sign-off drop analysis gave
 each macro in ``runs/signoff-2.rst`` (row buffer 7.85 mA, bank 8.0 mA, table 5.0 mA on VDD) and from the

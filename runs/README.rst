@@ -17,6 +17,8 @@ signoff-2   2       sign-off    +46.5    0     +14.7 at FF      1 gcell     430 
 grid-2      2       grid, ir    +60.3    n/a   +14.5 at FF      n/a         0     n/a
 grid-3      2       grid, ir    +32.8    n/a   +15.2 at FF      n/a         41    n/a
 layout-3    2       layout      +28.8    0     +15.1 at FF      0           0     41,295
+signoff-3   2       sign-off    +35.6    0     +13.6 at FF      0           0     41,107
+release-1   2       release     +35.6    0     +13.6 at FF      0           0     41,107
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -27,3 +29,5 @@ the choice of two lanes.
 ``power-grid-trial.rst``, judged on the grid, the drop and the DRC only.
 ``layout-3`` is the changed floorplan and grid of ``layout-3.rst``, judged on
 the layout classes; its WNS and hold are the flow's figures after the ECO.
+``signoff-3`` is the full run of the release commit (``SIGNOFF PASS``), and
+``release-1.rst`` records the release run and the views read back.
