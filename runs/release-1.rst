@@ -73,3 +73,11 @@ hold miss; with the sign-off constraints every hold is met (``signoff-3.rst``).
 
 Not compared by the read-back: the TT and shift SS timing models, the SPEF files and the SDC views,
 beyond their use in the runs above.
+
+Further DRC windows
+-------------------
+
+The sign-off DRC deck runs on a draw of 156 of the die's 780 windows. Two more draws of the release
+layout, ``signoff run ... --only drc --seed 2`` and ``--seed 3``, each passed with 0 markers in the
+judged rules (``PASS  drc  3 of 3 items passed``). The draws may overlap, so together they cover at
+most 468 windows; the rest of the die was not run through the deck.
