@@ -175,3 +175,4 @@ ci:
 # Back-end stages and the project's own sign-off checks
 include flow/backend.mk
 include scripts/checks.mk
+include eco/eco1.mk

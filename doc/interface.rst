@@ -2,7 +2,9 @@
 Gdynia-PA interface
 ==========================
 
-This document gives what is seen at the ports and registers of ``gdynia_pa``. The top module has one
+This document gives what is seen at the ports and registers of ``gdynia_pa`` in release 1.1 (ID
+revision 0x02). Release 1.1 differs from release 1.0 only in its register file: see `Difference from
+release 1.0`_. The ports, pins, clocks, budgets and AXI traffic are the same. The top module has one
 parameter, LANES, which is 2 and changes only the block's speed and size. Budgets are the external
 input or output delay, from the specification's limits. Every ``axi_*`` and ``pt_*`` port is timed on
 ``clk``, and every ``ahb_*`` port and ``irq`` on ``hclk``.
@@ -129,12 +131,12 @@ writes. Reads never have side effects.
    ======  ============  ======  ==============  ======================================================
    Offset  Name          Access  Reset           Fields
    ======  ============  ======  ==============  ======================================================
-   0x000   ID            RO      0x4750_4101     identification
+   0x000   ID            RO      0x4750_4102     identification, see `ID fields`_
    0x004   CTRL          WO      0               bit 0 START: 1 starts a block; reads 0
    0x008   STATUS        RO      see below       bit 0 BUSY, bit 1 DONE, bit 2 CORE_RESET,
                                                  bit 3 ABORTED, bit 4 AXI_ERROR
-   0x00C   IRQ_EN        RW      0               bit 0 DONE, bit 1 ABORT
-   0x010   IRQ_STATUS    RW1C    0               bit 0 DONE, bit 1 ABORT
+   0x00C   IRQ_EN        RW      0               bit 0 DONE, bit 1 ABORT, bit 2 ERROR
+   0x010   IRQ_STATUS    RW1C    0               bit 0 DONE, bit 1 ABORT, bit 2 ERROR
    0x014   LOGK          RW      0               bits 3:0, log2 k, stored as written, legal 6 to 10
    0x018   RLEN          RW      0               bits 11:0, r / 256, stored as written
    0x020   KEY_LO        RW      0               key bits base, bits 31:5 (4:0 read 0)
@@ -154,8 +156,46 @@ writes. Reads never have side effects.
 
 CYCLES counts ``clk`` cycles from the cycle in which the core copies the configuration to the cycle of
 its done. It is loaded together with DONE and is about 10 cycles shorter than the time from the START
-write to ``irq``. ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN) as it stands after each ``hclk``
-edge, so it follows a write to either register at the edge that stores the write.
+write to ``irq``. ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all three bits, as it
+stands after each ``hclk`` edge, so it follows a write to either register at the edge that stores the
+write.
+
+ID fields
+---------
+
+.. table::
+
+   =====  ===========  =========  ===========================================================
+   Bits   Field        Value      Meaning
+   =====  ===========  =========  ===========================================================
+   31:16  DESIGN       0x4750     the design's code, "GP" in ASCII
+   15:8   MAJOR        0x41       the register map's major version, "A" in ASCII; a change
+                                  here means a driver for an earlier map may not work
+   7:0    REVISION     0x02       the release: 0x01 is release 1.0, 0x02 is release 1.1
+   =====  ===========  =========  ===========================================================
+
+Software tells the releases apart by REVISION. A driver written for release 1.0 works on release 1.1
+unchanged: the new bits read 0 until IRQ_EN.ERROR is written, and IRQ_STATUS.DONE is still set for a
+block that saw an AXI error.
+
+IRQ_STATUS bits
+---------------
+
+.. table::
+
+   ===  ======  ==============================================================  ======================
+   Bit  Name    Set by                                                          Cleared by
+   ===  ======  ==============================================================  ======================
+   0    DONE    the edge that sets STATUS.DONE                                  a write of 1; ``hresetn``
+   1    ABORT   the edge that sets STATUS.ABORTED                               a write of 1; ``hresetn``
+   2    ERROR   the edge that sets STATUS.DONE, when that block's AXI_ERROR is  a write of 1; ``hresetn``
+                set (STATUS.AXI_ERROR is set at the same edge)
+   ===  ======  ==============================================================  ======================
+
+An accepted START clears none of them. A block cut by a core reset is reported by ABORT only, so it
+never sets ERROR, whatever its AXI responses were. A key store that must never forward a key from a
+block with an error response enables ERROR in IRQ_EN and discards the block's output when
+IRQ_STATUS.ERROR is set; the same block also sets IRQ_STATUS.DONE.
 
 .. table:: STATUS bits
 
@@ -249,6 +289,8 @@ Where requests meet
      - the bit stays set (the event wins)
    * - abort and a write of 1 to IRQ_STATUS.ABORT at one edge
      - the bit stays set
+   * - done event of a block with an AXI error and a write of 1 to IRQ_STATUS.ERROR at one edge
+     - the bit stays set
    * - write of 1 to an IRQ_STATUS bit that is 0
      - no effect
    * - write to IRQ_EN while the matching IRQ_STATUS bit is set
@@ -340,6 +382,16 @@ First access after a reset
    * - AXI after ``rst_n`` rises
      - every valid stays low until a block is started. ``axi_rready`` and ``axi_bready`` rise at the
        first ``clk`` edge after the core leaves reset.
+
+Difference from release 1.0
+===========================
+
+Release 1.0 (ID 0x4750_4101) has no ERROR bit: IRQ_EN and IRQ_STATUS hold bits 1:0 only, bit 2 of
+both reads 0 and ignores writes, and ``irq`` is \|(IRQ_STATUS & IRQ_EN) over DONE and ABORT. Its
+software learns of an AXI error response only by reading STATUS.AXI_ERROR after the DONE interrupt.
+Everything else in this document holds for both releases. Release 1.1 is built as a change on the
+signed-off layout of release 1.0, so its pins, outline, clocks, budgets and pass-through are those of
+release 1.0.
 
 Memory images
 =============
