@@ -1,6 +1,6 @@
 # Back-end stages
 
-.PHONY: cts route eco finish gds views signoff signoff-command signoff-clock clock-report layout-picture pin-tables lec-final
+.PHONY: cts route eco finish gds views signoff signoff-1.0 signoff-command signoff-clock clock-report layout-picture pin-tables lec-final
 
 # Libraries at the fast and typical corners
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -118,9 +118,18 @@ layout-picture: $(FINAL_ODB)
 	@ls -l $(LAYOUT_PNG)
 
 # Full sign-off from a clean checkout
-# Every stage is rebuilt on a content change, then the sign-off command runs
-# in full and the project's own checks after it. Each records its status, so
-# that all of them run, and the target fails if any of them failed.
+# Release 1.0 and then release 1.1, the change on its finished layout. For
+# each, every stage is rebuilt on a content change, then the sign-off command
+# runs in full and the project's own checks after it. Each records its status,
+# so that all of them run, and the target fails if any of them failed.
+signoff:
+	@failed=0; \
+	for target in signoff-1.0 signoff-1.1; do \
+	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
+	done; \
+	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log; \
+	exit $$failed
+
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 SIGNOFF_STATUS := $(BUILD)/signoff_full.status
@@ -136,8 +145,8 @@ signoff-clock: $(FINAL_ODB)
 
 # The project's own checks run in a second make, which reads the finished
 # layout's files once they exist.
-OWN_SIGNOFF_CHECKS := own-checks lec-final check-views bank-latency-note
-signoff: signoff-command signoff-clock check-floorplan check-placed
+OWN_SIGNOFF_CHECKS := own-checks lec-final check-views bank-latency-note insertion-report
+signoff-1.0: signoff-command signoff-clock check-floorplan check-placed
 	@failed=0; \
 	for target in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \

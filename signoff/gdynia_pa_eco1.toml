@@ -120,3 +120,31 @@ reason = "every read is a single beat, so the burst length is always 0; the port
 what = "unread_input"
 names = ["axi_rlast", "ahb_htrans[0]"]
 reason = "single-beat reads make every beat the last one, and NONSEQ and SEQ transfers are handled alike"
+
+# The change starts from the finished 1.0 layout
+[frozen]
+start = "$build/finish/gdynia_pa.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["u_regs.irq_en[2]$_SDFF_PP0_", "u_regs.irq_status[2]$_SDFF_PP0_"]
+reason = "the two ERROR flops are new sinks of the hclk tree, hung on the existing leaves of IRQ_EN.ABORT and IRQ_STATUS.ABORT; no tree cell is added, moved or resized"
+
+# Size of the change: 39 gates and 2 flops, 41 new nets and 37 existing nets that gain or lose a pin
+[[goal]]
+figure = "cells_added"
+max = 41
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 78
