@@ -211,3 +211,66 @@ check-views:
 	} > $(VIEWS_CHECK_SUMMARY); \
 	echo "views: wrote $(VIEWS_CHECK_SUMMARY)"; \
 	[ -z "$$failed" ]
+
+# Clock insertion and port timing, one corner a session
+# The layout is named by its database and views folder, so that a later
+# release is reported the same way (INSERTION_ODB, INSERTION_VIEWS).
+INSERTION_ODB ?= $(FINAL_ODB)
+INSERTION_VIEWS ?= $(VIEWS_DIR)
+INSERTION_SDC ?= $(FUNC_SDC)
+INSERTION_CLOCKS ?= clk hclk
+INSERTION_DIR ?= $(CHECKS_DIR)
+INSERTION_CORNERS := ss tt ff
+INSERTION_TIMEOUT := 900
+INSERTION_ENV = $(FLOW_ENV) FLOW_SDC=$(INSERTION_SDC) CHECK_ODB=$(INSERTION_ODB) CHECK_VIEWS=$(INSERTION_VIEWS) \
+  CHECK_CLOCKS="$(INSERTION_CLOCKS)" CHECK_DIR=$(INSERTION_DIR)
+
+.PHONY: insertion-report $(addprefix insertion-report-,$(INSERTION_CORNERS))
+
+$(addprefix insertion-report-,$(INSERTION_CORNERS)): insertion-report-%:
+	@mkdir -p $(INSERTION_DIR)
+	@rm -f $(INSERTION_DIR)/insertion_$*.txt $(INSERTION_DIR)/insertion_$*.log
+	@$(INSERTION_ENV) FLOW_LIBS="$(VIEW_LIBS_$*) $(MACRO_LIBS)" CHECK_STEP=corner CHECK_CORNER=$* \
+	  CHECK_SPEF=$(INSERTION_VIEWS)/$(TOP)_$*.spef CHECK_FIGURES=$(INSERTION_DIR)/insertion_$*.txt \
+	  timeout $(INSERTION_TIMEOUT) $(RUN) $(PNR) scripts/report_insertion.tcl > $(INSERTION_DIR)/insertion_$*.log 2>&1 \
+	  || { grep "^insertion:" $(INSERTION_DIR)/insertion_$*.log; grep -i -E "error|fatal" $(INSERTION_DIR)/insertion_$*.log | grep -v "^insertion:" | tail -5; \
+	       echo "insertion: FAIL $* corner"; exit 1; }
+	@grep "^insertion:" $(INSERTION_DIR)/insertion_$*.log
+	@grep -q "^insertion: pass" $(INSERTION_DIR)/insertion_$*.log
+
+# Every corner, then the tables
+insertion-report:
+	@mkdir -p $(INSERTION_DIR)
+	@rm -f $(INSERTION_DIR)/insertion.rst
+	@failed=""; \
+	for corner in $(INSERTION_CORNERS); do \
+	  $(MAKE) --no-print-directory insertion-report-$$corner || failed="$$failed $$corner"; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  $(INSERTION_ENV) CHECK_STEP=table CHECK_CORNERS="$(INSERTION_CORNERS)" CHECK_TABLE=$(INSERTION_DIR)/insertion.rst \
+	    CHECK_COMMIT=$$(git describe --always --dirty 2>/dev/null || echo unknown) tclsh scripts/report_insertion.tcl \
+	    > $(INSERTION_DIR)/insertion_table.log 2>&1 || failed="$$failed table"; \
+	  cat $(INSERTION_DIR)/insertion_table.log; \
+	fi; \
+	{ for corner in $(INSERTION_CORNERS); do grep -h "^insertion:" $(INSERTION_DIR)/insertion_$$corner.log 2>/dev/null; done; \
+	  grep -h "^insertion:" $(INSERTION_DIR)/insertion_table.log 2>/dev/null; \
+	  if [ -n "$$failed" ]; then echo "insertion: FAIL, failed:$$failed"; else echo "insertion: pass, every corner read"; fi; \
+	} > $(INSERTION_DIR)/insertion.log; \
+	tail -1 $(INSERTION_DIR)/insertion.log; \
+	[ -z "$$failed" ]
+
+# Views of an ECO release against the last release's
+# The abstract and the pin tables must not change. The ECO changes the register
+# file, so the timing arcs of the register port and the interrupt are reported.
+COMPARE_OLD ?= $(VIEWS_DIR)
+COMPARE_NEW ?= $(BUILD)/eco1/views
+COMPARE_DEF ?= $(BUILD)/eco1/finish/$(TOP).def
+COMPARE_DIR ?= $(BUILD)/eco1/compare
+COMPARE_LABELS ?= 1.0 1.1
+
+.PHONY: compare-views
+compare-views:
+	@mkdir -p $(COMPARE_DIR)
+	@python3 scripts/compare_views.py --old $(COMPARE_OLD) --new $(COMPARE_NEW) --labels $(COMPARE_LABELS) --def $(COMPARE_DEF) \
+	  --pins $(PIN_TABLES_DIR) --scratch $(COMPARE_DIR)/pins --table $(COMPARE_DIR)/liberty.rst --top $(TOP) 2>&1 \
+	  | tee $(COMPARE_DIR)/compare.log
