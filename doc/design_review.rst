@@ -55,7 +55,7 @@ named here passes on the RTL at LANES = 2.
      - medium
      - The IR check adds the stated macro power to each macro's Liberty power, so it judges about 136 mW against the 60 mW stated.
      - None. The stated figures are a floor at full load. The grid is sized for about 136 mW, and the specification gives both figures.
-     - sign-off ``ir`` and ``power`` (not yet run)
+     - sign-off ``ir`` and ``power`` in runs/signoff-3.rst and runs/release-1.rst (release 1.0 at commit ``1f161d9``: 180.6 mW on ``test=workload`` at TT, drop 1.17% on VDD and 0.98% on VSS against 3%)
    * - DR-9
      - medium
      - The size check's ceiling is 104,000 cells, twice the planned 52,000, so up to 156,000 would pass.
@@ -65,12 +65,12 @@ named here passes on the RTL at LANES = 2.
      - low
      - The outer columns' traffic was planned on M5 to M7 over the inner column, but M5 and M7 run north-south.
      - Corrected: M6 over the banks, M2 and M4 through the gap, about 1,310 wires against about 2,800 tracks.
-     - layout picture of the first placement (runs/placement-1.rst), and the congestion map of the first global route (not yet recorded)
+     - layout picture of the first placement (runs/placement-1.rst); global route with 0 overflow at an allowance of 0 in runs/layout-3.rst, and sign-off ``routing`` with 0 violations, 0 opens and 0 shorts in runs/signoff-3.rst and runs/release-1.rst. No congestion map was recorded.
    * - DR-11
      - low
      - With ``scan_mode`` held at 1, the timer passes no clock edge through the gates, so shift hold on gated registers would go unrepaired.
      - The flow's constraints leave ``scan_en`` and ``scan_mode`` free. Only sign-off's ``shift`` mode sets them.
-     - sign-off slack in ``shift`` at the fast corner (not yet run)
+     - sign-off ``slack`` in ``shift`` at FF in runs/signoff-3.rst and runs/release-1.rst (hold +13.6 ps, output hold +41.1 ps, with ``scan_en`` and ``scan_mode`` at 1)
    * - DR-12
      - high
      - After a fabric-only reset during a block, the old block's done would be taken as the done of a block that the fabric never started.
