@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec units picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -168,6 +168,8 @@ ci-units: units
 ci-flow: check-placed check-floorplan early
 
 ci-lec: lec
+
+ci-eco1: eco1-function
 
 ci:
 	scripts/ci.sh
