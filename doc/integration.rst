@@ -5,7 +5,9 @@ Gdynia-PA integration notes
 Gdynia-PA is one flat block (``gdynia_pa``) placed between the reconciliation engine on its west and
 the key store on its east, with the NoC router beside its south edge. It is built with two butterfly
 lanes (LANES = 2), and its outline is 380.16 x 190.08 um (72,261 um2), frozen with the RTL. These
-notes give what you need to connect it. The ports and registers are specified in the interface
+notes are for release 1.1, a change of the register file made on the finished layout of release 1.0.
+Both releases have the same outline, pins, clocks and budgets, and where a figure of release 1.0
+differs it is given beside the 1.1 figure. These notes give what you need to connect it. The ports and registers are specified in the interface
 document and the function, clocks and floorplan in the specification.
 
 Throughput
@@ -185,6 +187,187 @@ Liberty power alone was not run, and is lower. The drop from your bumps to the M
 The power in the workload (four 4,096-bit blocks back to back, test=workload) was 180.6 mW at TT,
 of which 137.1 mW in the macros, 9.5 mW in the clock network and 2.5 mW leakage, in the release run.
 
+Clock insertion and port timing
+===============================
+
+Each clock pin drives a tree of its own inside the block. ``clk`` reaches 16,654 registers and the
+clock pins of the 18 SRAM macros (26 pins, since each row buffer has ``rclk`` and ``wclk``).
+``hclk`` reaches the 336 registers of the register file and the fabric side (334 in release 1.0),
+and no macro. Both pins are on the north edge.
+
+The figures below were measured by ``make insertion-report`` on the finished layout of release 1.1
+(``build/eco1/finish/14_eco_finish.odb`` with ``build/eco1/views/gdynia_pa_<corner>.spef``, see
+runs/eco-1.rst). Each corner is timed in a session of its own with that corner's libraries, the
+functional constraints and propagated clocks. All times are in ps.
+
+Insertion delay
+---------------
+
+The insertion delay of a sink is the rising arrival of the clock at its clock pin less the arrival at
+the block's clock pin, midway between the early and the late arrival of the 5% on-chip variation.
+The edge at the clock pin is the one that the constraints' driving cell (BUFx4) gives. An ideal edge
+makes the root buffer faster, and the ``clk`` insertion then reads up to 11 ps smaller. The timing
+models carry the tree as clock tree path arcs indexed by the pin's slew, so a top timed with them sees
+this change with its own driver.
+
+.. table:: Insertion delay to the registers
+
+   ========  ======  =========  =====  =====  =======
+   Clock     Corner  Registers  Least  Mean   Largest
+   ========  ======  =========  =====  =====  =======
+   ``clk``   SS      16,654     202.7  217.6  235.1
+   ``clk``   TT      16,654     154.5  165.3  179.3
+   ``clk``   FF      16,654     127.0  135.6  147.4
+   ``hclk``  SS      336        108.7  113.6  115.7
+   ``hclk``  TT      336        83.8   86.5   88.8
+   ``hclk``  FF      336        68.3   71.2   74.2
+   ========  ======  =========  =====  =====  =======
+
+.. table:: Insertion delay to the macro clock pins (``clk``)
+
+   ==============================  ====  ======  =====  =====  =======
+   Macros                          Pins  Corner  Least  Mean   Largest
+   ==============================  ====  ======  =====  =====  =======
+   strip banks (256x256)           8     SS      229.8  246.7  279.3
+   strip banks (256x256)           8     TT      175.0  188.1  212.6
+   strip banks (256x256)           8     FF      143.5  154.9  174.8
+   twiddle tables (64x256)         2     SS      234.9  235.4  235.9
+   twiddle tables (64x256)         2     TT      179.9  180.3  180.7
+   twiddle tables (64x256)         2     FF      148.9  149.3  149.8
+   row buffers (128x64)            16    SS      227.2  230.0  231.5
+   row buffers (128x64)            16    TT      172.4  173.8  175.3
+   row buffers (128x64)            16    FF      140.2  142.0  144.2
+   ==============================  ====  ======  =====  =====  =======
+
+Balance your tree to the mean register insertion, not to the clock pins: treat each clock pin as a
+sink whose own insertion is the mean above (``clk`` 217.6 ps at SS, 165.3 ps at TT and 135.6 ps at
+FF). The block's constraints measure every port budget from the mean arrival of its clock at the
+block's registers, so the budgets in the port budget table hold for a tree balanced in this way. The
+macros are clocked 10 to 62 ps after the register mean at SS, which the block's own timing covers, so
+your tree balances to the registers alone.
+
+Port timing
+-----------
+
+For an input, the table gives the latest arrival at the port (setup) and the earliest arrival (hold)
+after the edge at the block's clock pin with which the capturing register still meets its check.
+For an output, it gives the least and the largest time after that edge at which the data reaches the
+port, with the 4 fF load of the constraints. Each figure is the worst over the interface's bits and
+includes the block's 5% on-chip variation and its clock uncertainty (30 ps setup, 8 ps hold).
+``axi_rlast`` and ``ahb_htrans[0]`` drive nothing and ``axi_arlen[7:0]`` are tied to 0, so these
+ports have no timed path and are not counted.
+
+.. table:: Inputs, arrival at the port after the clock pin's edge
+
+   ===========  ========  ====  ======  ==============  ===============
+   Inputs       Clock     Bits  Corner  Latest (setup)  Earliest (hold)
+   ===========  ========  ====  ======  ==============  ===============
+   ``pt_in_*``  ``clk``   265   SS      797.2           178.9
+   ``pt_in_*``  ``clk``   265   TT      815.5           133.8
+   ``pt_in_*``  ``clk``   265   FF      822.4           110.7
+   ``axi_*``    ``clk``   265   SS      699.5           152.9
+   ``axi_*``    ``clk``   265   TT      770.6           127.1
+   ``axi_*``    ``clk``   265   FF      799.0           111.1
+   ``ahb_*``    ``hclk``  51    SS      1389.7          71.5
+   ``ahb_*``    ``hclk``  51    TT      1557.5          59.8
+   ``ahb_*``    ``hclk``  51    FF      1651.5          52.4
+   ===========  ========  ====  ======  ==============  ===============
+
+.. table:: Outputs, clock-to-output after the clock pin's edge
+
+   ============  ========  ====  ======  =====  =======
+   Outputs       Clock     Bits  Corner  Least  Largest
+   ============  ========  ====  ======  =====  =======
+   ``pt_out_*``  ``clk``   265   SS      284.4  623.9
+   ``pt_out_*``  ``clk``   265   TT      215.4  467.9
+   ``pt_out_*``  ``clk``   265   FF      175.5  377.8
+   ``axi_*``     ``clk``   382   SS      291.5  459.9
+   ``axi_*``     ``clk``   382   TT      218.3  332.7
+   ``axi_*``     ``clk``   382   FF      175.9  259.5
+   ``ahb_*``     ``hclk``  34    SS      211.0  316.0
+   ``ahb_*``     ``hclk``  34    TT      156.8  228.6
+   ``ahb_*``     ``hclk``  34    FF      125.6  178.7
+   ``irq``       ``hclk``  1     SS      248.5  289.9
+   ``irq``       ``hclk``  1     TT      178.0  207.0
+   ``irq``       ``hclk``  1     FF      137.8  159.5
+   ============  ========  ====  ======  =====  =======
+
+Hold at the pass-through and AXI inputs
+---------------------------------------
+
+The paths from the west and south pins to their first registers are short, while at SS the clock
+reaches those registers about 200 ps after the edge at the clock pin. Data that changes at the clock
+pin's edge therefore reaches its register too early. The read-back of the views (``make check-views``),
+which times from the clock port's edge, shows this as a hold slack of -108.9 ps at SS and -68.0 ps at
+FF for ``pt_in_data[0]``. In the terms above, that bit must arrive no earlier than 108.9 ps (SS) and
+68.0 ps (FF) after the clock pin's edge. It is not the worst bit. Over all 265 pass-through inputs the
+earliest arrival is 178.9 ps at SS and 110.7 ps at FF (``pt_in_data[151]`` and ``pt_in_data[150]``),
+and over the AXI inputs 152.9 ps and 111.1 ps (``axi_rdata[207]``). These are the figures that your
+top must cover.
+
+You can cover them in either of two ways:
+
+- Balance the neighbor's launching clock to the block's mean register insertion. Its edge then comes
+  later than the block's clock pin edge by the mean insertion, which exceeds the earliest arrival by
+  the margins in the table below even with no clock-to-output or wire delay on the neighbor's side.
+  This is the case that the block's constraints and its sign-off assume. The skew of your tree
+  between the neighbor's launching registers and the block's clock pin must stay within these
+  margins.
+- Balance the neighbor's launching clock to the block's clock pin. The neighbor's clock-to-output
+  and the wire must then reach the earliest arrival at every corner, and you add hold buffers at the
+  top where they don't.
+
+.. table:: Hold margin with the neighbor's launch balanced to the mean insertion
+
+   ===========  ======  ==============  ================  ======
+   Inputs       Corner  Mean insertion  Earliest arrival  Margin
+   ===========  ======  ==============  ================  ======
+   ``pt_in_*``  SS      217.6           178.9             38.7
+   ``pt_in_*``  TT      165.3           133.8             31.5
+   ``pt_in_*``  FF      135.6           110.7             24.9
+   ``axi_*``    SS      217.6           152.9             64.7
+   ``axi_*``    TT      165.3           127.1             38.2
+   ``axi_*``    FF      135.6           111.1             24.5
+   ===========  ======  ==============  ================  ======
+
+For setup, with the launch balanced to the mean insertion, the neighbor's clock-to-output and wire may
+take up to 579.6 ps at SS on the pass-through (797.2 less 217.6) and 481.9 ps on the AXI inputs,
+which covers the budgets of 425 ps and 380 ps. At the outputs the data changes at least 66.8 ps
+(``pt_out_*``) and 73.9 ps (``axi_*``) after the mean insertion at SS, and 39.9 ps and 40.3 ps at FF.
+A receiving register clocked at the mean insertion gets that much hold time before your wire's delay
+is added.
+
+Release 1.0
+-----------
+
+The change of release 1.1 adds two ``hclk`` flops and 39 gates to the register file and leaves the
+``clk`` tree, its registers and the pass-through and AXI paths in place. The ``clk``, pass-through
+and AXI figures of release 1.0 (``make insertion-report`` on the build of commit ``1f161d9``) equal
+the ones above, except the mean ``clk`` insertion at FF, which read 135.7 ps. The ``hclk`` side
+differs as follows.
+
+.. table:: Release 1.0 where it differs (ps)
+
+   ======================================  ======  ============  ============
+   Figure                                  Corner  Release 1.0   Release 1.1
+   ======================================  ======  ============  ============
+   ``hclk`` registers                              334           336
+   ``hclk`` mean insertion                 SS      113.5         113.6
+   ``hclk`` mean insertion                 TT      86.4          86.5
+   ``ahb_*`` inputs, latest arrival        SS      1393.1        1389.7
+   ``ahb_*`` inputs, earliest arrival      SS      71.4          71.5
+   ``ahb_*`` inputs, earliest arrival      FF      52.0          52.4
+   ``ahb_*`` outputs, least                SS      210.9         211.0
+   ``irq``, least and largest              SS      247.9, 289.2  248.5, 289.9
+   ``irq``, least and largest              FF      137.5, 159.1  137.8, 159.5
+   ======================================  ======  ============  ============
+
+``make compare-views`` compares the views of the two releases arc by arc. The abstract and the pin
+tables of 1.1 equal those of 1.0. The largest change of an ``ahb_*`` or ``irq`` arc is 14.5 ps, on the
+clock-to-output of ``ahb_hreadyout`` at SS (its register drives one more gate), and the setup arcs of
+``ahb_haddr[4]``, ``ahb_haddr[6]`` and ``ahb_hwdata[2]`` grew by 11 to 14 ps at SS. Every such arc
+stays inside the 1.0 ns budget, with the margins of the tables above.
+
 Scan
 ====
 
@@ -197,7 +380,8 @@ There are eight chains (``scan_in[7:0]``, ``scan_out[7:0]``), stitched by placem
    =======  ======  ============  =======================================
    0 to 5   clk     2,379 each
    6        clk     2,378
-   7        hclk    332           the register file and the fabric side
+   7        hclk    334           the register file and the fabric side (332
+                                  in release 1.0)
    =======  ======  ============  =======================================
 
 In shift mode you drive ``scan_mode`` and ``scan_en`` to 1 and run both clock pins at 200 MHz.

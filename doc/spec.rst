@@ -559,6 +559,10 @@ wires differ in delay. ``core_in_reset`` stays high until the core's quiet windo
 quiet, and it stays high for at least four cycles after the done toggle, so the fabric sees the toggle
 first.
 
+Release 1.1 adds IRQ_STATUS.ERROR, which is set at the edge that sets DONE when the held status word
+carries an AXI error. It reads ``held_axi_error`` under the same done event that loads AXI_ERROR, so it
+uses the existing qualified crossing of the status word and needs no new one.
+
 Resets
 ======
 
@@ -679,6 +683,11 @@ outline of every later layout.
                                                                    equivalence passes without
                                                                    don't-care values
                                                                    (``runs/rtl-change-1.rst``).
+   gpa_regs    Release 1.1: IRQ_EN and IRQ_STATUS gain bit 2       A functional change asked for by chip
+               ERROR, set with DONE for a block with an AXI        integration. It is made as an ECO on the
+               error, and the ID revision rises from 0x01 to       finished 1.0 layout, and the frozen RTL
+               0x02. The change is a patch applied to a copy       stays as released (``runs/eco-1.rst``).
+               of the frozen RTL (``eco/eco1/rtl.patch``).
    ==========  ==================================================  ========================================
 
 Floorplan
