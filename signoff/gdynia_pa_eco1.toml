@@ -129,6 +129,8 @@ except = ["u_regs.irq_en[2]$_SDFF_PP0_", "u_regs.irq_status[2]$_SDFF_PP0_"]
 reason = "the two ERROR flops are new sinks of the hclk tree, hung on the existing leaves of IRQ_EN.ABORT and IRQ_STATUS.ABORT; no tree cell is added, moved or resized"
 
 # Size of the change: 39 gates and 2 flops, 41 new nets and 37 existing nets that gain or lose a pin
+# The router may also jog neighbouring nets to clear the new wires, so the
+# rerouted nets are allowed 10% over the 78 that the change touches.
 [[goal]]
 figure = "cells_added"
 max = 41
@@ -147,4 +149,4 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 78
+max = 86
