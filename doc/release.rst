@@ -1,40 +1,70 @@
-======================
-Gdynia-PA release 1.0
-======================
+==================
+Gdynia-PA releases
+==================
 
-Release 1.0 of Gdynia-PA is commit ``1f161d9``. A clean checkout of that commit was built and judged
-by ``make signoff``, which gave ``SIGNOFF PASS`` (27 checks passed, none pending) and passed every own
-check, and by the sign-off command's release run (``signoff run signoff/gdynia_pa.toml --release``),
-which printed ``SIGNOFF PASS gdynia_pa: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
-faults``. Both runs are recorded in ``runs/signoff-3.rst`` and ``runs/release-1.rst``.
+Gdynia-PA has two releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release 1.0,
+as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and budgets.
+
+.. table:: Releases
+
+   =======  ===========  =====================================================================
+   Release  Commit       Verdicts
+   =======  ===========  =====================================================================
+   1.1      ``REL11``    RELVERDICT11
+   1.0      ``1f161d9``  ``make signoff`` on a clean checkout: ``SIGNOFF PASS`` (27 checks
+                         passed, none pending) and every own check passed; the sign-off
+                         command's release run: ``SIGNOFF PASS gdynia_pa: 29 passed; not
+                         applicable: frozen, antenna, rebuilt, levels, faults``
+                         (``runs/signoff-3.rst``, ``runs/release-1.rst``)
+   =======  ===========  =====================================================================
+
+Release 1.1
+===========
+
+The frozen 1.0 sources stay in the repository as released. ``eco/eco1/rtl.patch`` and
+``eco/eco1/tb.patch`` change a copy of them under ``build/eco1/src``, the patched RTL is synthesized as
+the reference for equivalence, and three scripted stages change the finished 1.0 database: 39 gates and
+two scan flops added beside their fan-in, 78 nets routed again, fill and stream
+(``runs/eco-1.rst``). Its sign-off configuration is ``signoff/gdynia_pa_eco1.toml``, which freezes the
+placement, pins, pin order, outline and clock tree of the 1.0 layout.
+
+Software tells the releases apart by the ID register's revision byte (0x01 and 0x02). A driver for 1.0
+works on 1.1 unchanged. The interface document describes release 1.1 and states its difference from
+1.0.
 
 Views handed over
 =================
 
-``make views`` builds them from the release commit into ``build/views``; none is committed. The
-integration notes explain how to use each one.
+``make views`` builds the 1.0 views into ``build/views`` and ``make eco1-views`` the 1.1 views into
+``build/eco1/views``; none is committed. Each set is read back by ``make check-views``, and ``make
+compare-views`` shows that the 1.1 abstract and pin tables equal 1.0's and lists every changed timing
+arc of ``ahb_*`` and ``irq``. The integration notes explain how to use each view.
 
-.. table:: Views
+.. table:: Views of each release
 
    ================================================  ==================================================
    View                                              Files
    ================================================  ==================================================
    Layout                                            ``gdynia_pa.gds`` (SRAM macros as named black
                                                      boxes)
-   Abstract                                          ``gdynia_pa.lef``
+   Abstract                                          ``gdynia_pa.lef``, the same in both releases
    Timing models                                     ``gdynia_pa_func_ss.lib``, ``gdynia_pa_func_tt.lib``,
                                                      ``gdynia_pa_func_ff.lib``, ``gdynia_pa_shift_ss.lib``
    Netlist                                           ``gdynia_pa.v``, without fill
    Parasitics                                        ``gdynia_pa_ss.spef``, ``gdynia_pa_tt.spef``,
                                                      ``gdynia_pa_ff.spef``
-   Constraints                                       ``gdynia_pa_func.sdc``, ``gdynia_pa_shift.sdc``
+   Constraints                                       ``gdynia_pa_func.sdc``, ``gdynia_pa_shift.sdc``,
+                                                     the same in both releases
    Pin order (committed)                             ``doc/pins/pins_west.rst``, ``pins_east.rst``,
-                                                     ``pins_south.rst``, ``pins_north.rst``
-   Bank latency note (committed)                     ``doc/bank_latency.rst``
+                                                     ``pins_south.rst``, ``pins_north.rst``, the same
+                                                     in both releases
+   Bank latency note (committed)                     ``doc/bank_latency.rst``, measured on the 1.1
+                                                     layout; 1.0 gave the same latencies and station
+                                                     slacks within 0.1 ps
    ================================================  ==================================================
 
 Listed misses
 =============
 
-None: no check failed and ``signoff/pending`` is empty. The known weaknesses that no check fails are
-listed in the README.
+None: no check failed in either release and ``signoff/pending`` is empty. The known weaknesses that no
+check fails are listed in the README.

@@ -159,3 +159,14 @@ signoff-1.1: eco1-signoff-command
 	[ "$$(cat $(ECO1_SIGNOFF_STATUS))" = 0 ] || { echo "signoff: $(ECO1_SIGNOFF_STATUS) is $$(cat $(ECO1_SIGNOFF_STATUS))"; failed=1; }; \
 	grep -h "^SIGNOFF" $(ECO1_DIR)/signoff_full.log; \
 	exit $$failed
+
+# Picture of the change: the new cells filled, over the wiring around them
+ECO1_PNG := doc/eco1_cells.png
+ECO1_PICTURE_AREA := 90 100 140 190
+
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_FINAL_ODB)
+	$(RUN) $(PYTHON_EXE) scripts/draw_final.py --def $(ECO1_FINAL_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(STREAM_LEFS) --top $(TOP) --width 600 --area $(ECO1_PICTURE_AREA) \
+	  --mark '^(eco1_|u_regs\.irq_(en|status)\[2\])' --nets $(ECO1_DIR)/route/13_eco_route.nets --out $(ECO1_PNG)
+	@ls -l $(ECO1_PNG)

@@ -13,6 +13,8 @@ parser.add_argument("--lef", nargs="+", required=True, help="technology LEF firs
 parser.add_argument("--top", required=True)
 parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
 parser.add_argument("--area", type=float, nargs=4, help="a window to draw in place of the die (x0 y0 x1 y1, um)")
+parser.add_argument("--mark", help="draw the cells whose instance names match this expression, filled")
+parser.add_argument("--nets", help="a file whose lines start with net names: draw only the wiring of these nets")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 
@@ -22,6 +24,9 @@ technology.load(args.tech)
 options = technology.load_layout_options
 options.lefdef_config.lef_files = args.lef
 options.lefdef_config.read_lef_with_def = False
+if args.nets:
+    options.lefdef_config.produce_net_names = True
+    options.lefdef_config.net_property_name = "net"
 layout = db.Layout()
 layout.dbu = options.lefdef_config.dbu
 layout.read(args.def_file, options)
@@ -30,17 +35,23 @@ print(f"picture: read {args.def_file}")
 
 # Find the macros and their boxes in the DEF
 macro_sizes = {}
+cell_sizes = {}
 for path in args.lef[1:]:
     text = open(path).read()
     for name, width, height in re.findall(r"^MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.S | re.M):
+        cell_sizes[name] = (float(width), float(height))
         if not name.startswith(("fakeram", "fakeregfile")):
             continue
         macro_sizes[name] = (float(width), float(height))
 text = open(args.def_file).read()
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 macros = []
+marked = []
 pattern = r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
 for name, master, x, y, orientation in re.findall(pattern, text):
+    if args.mark and re.search(args.mark, name.replace("\\", "")) and master in cell_sizes:
+        width, height = cell_sizes[master]
+        marked.append((float(x) / units, float(y) / units, width, height))
     if master not in macro_sizes:
         continue
     width, height = macro_sizes[master]
@@ -48,6 +59,10 @@ for name, master, x, y, orientation in re.findall(pattern, text):
         width, height = height, width
     macros.append((name.replace("\\", ""), float(x) / units, float(y) / units, width, height))
 print(f"picture: {len(macros)} macros")
+if args.mark:
+    if not marked:
+        raise SystemExit(f"picture: no cell matches {args.mark}")
+    print(f"picture: {len(marked)} cells marked")
 
 # Draw each macro's outline and a short name on a layer of their own
 outline = layout.layer(1000, 0)
@@ -65,6 +80,11 @@ for name, x, y, width, height in macros:
     text_shape.valign = db.VAlign.VAlignCenter
     top.shapes(label).insert(text_shape)
 
+# Fill the marked cells on a layer of their own
+mark = layout.layer(1001, 0)
+for x, y, width, height in marked:
+    top.shapes(mark).insert(db.DBox(x, y, x + width, y + height))
+
 # Keep the top's own wiring on M2 to M7, without the cells, and the supply mesh above M7
 colours = {
     (20, 0): ("M2", 0x7f9fcf), (30, 0): ("M3", 0x9bbb59),
@@ -74,9 +94,18 @@ colours = {
 picture = db.Layout()
 picture.dbu = layout.dbu
 picture_top = picture.create_cell(args.top)
+kept = None
+if args.nets:
+    kept = {line.split()[0] for line in open(args.nets) if line.strip()}
+    print(f"picture: wiring of {len(kept)} nets")
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if (info.layer, info.datatype) in colours or info.layer == 1000:
+    if (info.layer, info.datatype) in colours and kept is not None:
+        target = picture_top.shapes(picture.layer(info))
+        for shape in top.shapes(index).each():
+            if shape.property("net") in kept:
+                target.insert(shape)
+    elif (info.layer, info.datatype) in colours or info.layer in (1000, 1001):
         picture_top.shapes(picture.layer(info)).insert(top.shapes(index))
 
 view = lay.LayoutView()
@@ -103,13 +132,19 @@ for source, width in ((f"1000/0@{cellview + 1}", 2), (f"1000/1@{cellview + 1}", 
     props.width = width
     props.dither_pattern = 0
     view.insert_layer(view.end_layers(), props)
+props = lay.LayerPropertiesNode()
+props.source = f"1001/0@{cellview + 1}"
+props.fill_color = 0xff0000
+props.frame_color = 0x000000
+props.dither_pattern = 0
+view.insert_layer(view.end_layers(), props)
 view.max_hier()
 view.zoom_fit()
 if args.area:
     view.zoom_box(db.DBox(*args.area))
 
-# Save the picture at the die's aspect ratio
-die = top.dbbox()
-height = int(args.width * die.height() / die.width())
+# Save the picture at the aspect ratio of the die or the window
+frame = db.DBox(*args.area) if args.area else top.dbbox()
+height = int(args.width * frame.height() / frame.width())
 view.save_image(args.out, args.width, height)
 print(f"picture: wrote {args.out} ({args.width} x {height})")
