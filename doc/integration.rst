@@ -181,11 +181,12 @@ whole length. If the top's mesh continues over the block, align it with the bloc
 The block is flat, so its own static drop takes the whole 3% of the supply. The sign-off drop
 analysis feeds each rail over all its M9 straps at the workload's power, with each macro's Liberty
 power plus the specification's stated figures (5 mW a strip bank, 2 mW every other macro). The worst
-drop was 1.17% on VDD (8.2 mV) and 0.98% on VSS (6.8 mV) in the release run (``runs/signoff-3.rst``). The drop at the macros'
+drop was 1.17% on VDD (8.2 mV) and 0.98% on VSS (6.8 mV) in the full runs of both releases
+(``runs/signoff-3.rst``, ``runs/eco-1.rst``). The drop at the macros'
 Liberty power alone was not run, and is lower. The drop from your bumps to the M9 straps comes on top.
 
 The power in the workload (four 4,096-bit blocks back to back, test=workload) was 180.6 mW at TT,
-of which 137.1 mW in the macros, 9.5 mW in the clock network and 2.5 mW leakage, in the release run.
+of which 137.1 mW in the macros, 9.5 mW in the clock network and 2.5 mW leakage, in both releases.
 
 Clock insertion and port timing
 ===============================
@@ -395,8 +396,9 @@ netlist.
 Hand-off views
 ==============
 
-``make views`` builds the views from the finished layout into ``build/views``. None is committed;
-each is rebuilt from the repository.
+``make eco1-views`` builds the views of release 1.1 from its finished layout into ``build/eco1/views``,
+and ``make views`` those of release 1.0 into ``build/views``. None is committed; each is rebuilt from
+the repository. The abstract, the pins and the constraints are the same in both releases.
 
 .. table:: Views
 
@@ -428,4 +430,5 @@ files beside them, so that the derates meet the same cells. The models were writ
 without the ports' driving cells, so that the clock port's driver is not counted into every arc.
 ``make check-views`` reads the views back: the LEF and the GDS give the same outline and the same pins
 on the same edges and layers, and the models' slack on named port paths agrees with flat routed
-timing at SS and FF. ``make lec-final`` proves the netlist equal to the RTL.
+timing at SS and FF. ``make eco1-lec-final`` proves the 1.1 netlist equal to the patched RTL, and
+``make lec-final`` the 1.0 netlist equal to the 1.0 RTL.

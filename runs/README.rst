@@ -19,6 +19,7 @@ grid-3      2       grid, ir    +32.8    n/a   +15.2 at FF      n/a         41  
 layout-3    2       layout      +28.8    0     +15.1 at FF      0           0     41,295
 signoff-3   2       sign-off    +35.6    0     +13.6 at FF      0           0     41,107
 release-1   2       release     +35.6    0     +13.6 at FF      0           0     41,107
+eco-1       2       ECO, both   +35.6    0     +13.6 at FF      0           0     41,111
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -31,3 +32,6 @@ the choice of two lanes.
 the layout classes; its WNS and hold are the flow's figures after the ECO.
 ``signoff-3`` is the full run of the release commit (``SIGNOFF PASS``), and
 ``release-1.rst`` records the release run and the views read back.
+``eco-1`` is the full run of release 1.1 (``make signoff`` of both
+configurations, ``SIGNOFF PASS`` for each); its figures are those of the
+changed layout, and its record gives the cells added and the nets rerouted.

@@ -13,3 +13,17 @@ gdynia_pa,setup_slack_ns,0.035612
 gdynia_pa,synth_cells,61506
 gdynia_pa,timed_endpoints,92276
 gdynia_pa,wire_length_um,1.11088e+06
+gdynia_pa_eco1,bench_block4k_cycles,49065
+gdynia_pa_eco1,cell_area_um2,13408.5
+gdynia_pa_eco1,core_area_um2,69816
+gdynia_pa_eco1,die_area_um2,72260.8
+gdynia_pa_eco1,excepted_endpoints,35200
+gdynia_pa_eco1,exceptions,14
+gdynia_pa_eco1,hold_slack_ns,0.013569
+gdynia_pa_eco1,max_delays_ns,0.943
+gdynia_pa_eco1,period_ns,0.943
+gdynia_pa_eco1,power_mw,180.607
+gdynia_pa_eco1,setup_slack_ns,0.035612
+gdynia_pa_eco1,synth_cells,60935
+gdynia_pa_eco1,timed_endpoints,92286
+gdynia_pa_eco1,wire_length_um,1.11125e+06
