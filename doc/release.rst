@@ -10,10 +10,12 @@ as a change made on the finished 1.0 layout, so both have the same outline, pins
    =======  ===========  =====================================================================
    Release  Commit       Verdicts
    =======  ===========  =====================================================================
-   1.1      ``277f38c``  ``make signoff`` on a clean checkout: ``SIGNOFF PASS gdynia_pa: 27
-                         passed`` and ``SIGNOFF PASS gdynia_pa_eco1: 28 passed``, none pending,
-                         and every own check passed on both layouts (``runs/eco-1.rst``); the
-                         release run is recorded in ``runs/release-2.rst``
+   1.1      ``bb28ba4``  ``make signoff`` on a clean checkout of ``277f38c`` (the same
+                         sources): ``SIGNOFF PASS gdynia_pa: 27 passed`` and ``SIGNOFF PASS
+                         gdynia_pa_eco1: 28 passed``, none pending, and every own check passed
+                         on both layouts (``runs/eco-1.rst``); the sign-off command's release
+                         run on ``bb28ba4``: ``SIGNOFF PASS gdynia_pa_eco1: 30 passed; not
+                         applicable: antenna, rebuilt, levels, faults`` (``runs/release-2.rst``)
    1.0      ``1f161d9``  ``make signoff`` on a clean checkout: ``SIGNOFF PASS`` (27 checks
                          passed, none pending) and every own check passed; the sign-off
                          command's release run: ``SIGNOFF PASS gdynia_pa: 29 passed; not

@@ -20,6 +20,7 @@ layout-3    2       layout      +28.8    0     +15.1 at FF      0           0   
 signoff-3   2       sign-off    +35.6    0     +13.6 at FF      0           0     41,107
 release-1   2       release     +35.6    0     +13.6 at FF      0           0     41,107
 eco-1       2       ECO, both   +35.6    0     +13.6 at FF      0           0     41,111
+release-2   2       release     +35.6    0     +13.6 at FF      0           0     41,111
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -35,3 +36,4 @@ the layout classes; its WNS and hold are the flow's figures after the ECO.
 ``eco-1`` is the full run of release 1.1 (``make signoff`` of both
 configurations, ``SIGNOFF PASS`` for each); its figures are those of the
 changed layout, and its record gives the cells added and the nets rerouted.
+``release-2.rst`` records the release run of 1.1 and its views against 1.0's.
