@@ -105,7 +105,17 @@ existing nets that gained or lost a pin. These are the ``hclk`` leaves ``clknet_
 ``clknet_leaf_13_hclk`` (24 and 25 pins), two scan enable nets, the twins' scan inputs, the 1.0 next
 states of ``ahb_hrdata[2:0]``, ``irq``, ``ahb_hreadyout`` and ``data_write``, the outputs of the
 registers that the change reads, the reset, and nine port nets behind their buffers. The list with
-pin counts is ``build/eco1/route/13_eco_route.nets``. The router left 0 violations after its second
+pin counts is ``build/eco1/route/13_eco_route.nets``; the existing nets are::
+
+   _015032_ _015033_ _015034_ _015035_ _015036_ _016222_ _016223_ _016859_ _016912_ _016913_
+   _016916_ _016917_ _016918_ _016919_ _016924_ _020058_ _050846_ _050847_ _050849_ _056024_
+   _056027_ _056032_ clknet_leaf_12_hclk clknet_leaf_13_hclk net6390 net6435 net27122 net28489
+   port_net33522 port_net33523 port_net33524 port_net33525 port_net33526 port_net33530
+   port_net33531 port_net33534 port_net33555
+
+and the new ones are the gates' outputs, named as the gates without ``_gate``
+(``eco1_addr_3_2`` to ``eco1_hrdata2_next``), and the flops' outputs ``eco1_irq_en_error_n`` and
+``eco1_irq_status_error_n``. The router left 0 violations after its second
 pass, and it also jogged two neighbouring nets (``_021403_``, ``_021711_``) beside the new wires, so
 the sign-off counted 80 rerouted nets.
 

@@ -66,3 +66,12 @@ The register of ``ahb_hreadyout`` drives one more gate in 1.1, and the address a
 that the change reads have a longer path to their registers. Every other arc moved by less than 11 ps;
 the whole list is ``build/eco1/compare/liberty.rst``. Not compared by the read-back, as in 1.0: the TT
 and shift SS models against flat timing, the SPEF files and the SDC views beyond their use above.
+
+Further DRC windows
+-------------------
+
+As for 1.0, two more draws of the deck's windows were run on the 1.1 layout, ``signoff run
+signoff/gdynia_pa_eco1.toml --only drc --seed 2`` and ``--seed 3``. Each passed with 0 markers in the
+judged rules (``PASS  drc  3 of 3 items passed``). The draws may overlap, so together with the
+release run they cover at most 468 of the 780 windows; the rest of the die was not run through the
+deck.
