@@ -16,8 +16,8 @@ LIBRARY := $(PLATFORM)/lib/NLDM
 
 # Sources
 RTL_SOURCES ?= $(filter rtl/gpa_pkg.sv,$(wildcard rtl/*.sv)) $(filter-out rtl/gpa_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC := constraints/gdynia_pa_func.sdc
-SHIFT_SDC := constraints/gdynia_pa_shift.sdc
+FUNC_SDC ?= constraints/gdynia_pa_func.sdc
+SHIFT_SDC ?= constraints/gdynia_pa_shift.sdc
 
 # Libraries at the slow corner
 VT_KINDS := AO INVBUF OA SIMPLE
@@ -70,8 +70,11 @@ cells-by-unit: $(SYNTH_DIR)/inputs.md5
 	grep -E "^=== |cells$$" $(UNIT_DIR)/reports/cells.txt
 
 # Layout stages
-FLOW_ENV = FLOW_TOP=$(TOP) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl $(FUNC_SDC)
+# A configuration other than release 1.0 names the file of its own settings in
+# FLOW_SETTINGS; flow/settings.tcl reads it last.
+FLOW_SETTINGS ?=
+FLOW_ENV = FLOW_TOP=$(TOP) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOW_SETTINGS=$(FLOW_SETTINGS)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/vt_cones.tcl flow/signal_tree.tcl flow/regions.tcl scripts/report_classes.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
 FLOOR_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
@@ -113,9 +116,11 @@ lec: $(PLACED)
 	$(RUN) $(LEC) $(TOP) $(PLACE_DIR)/6_detail_place.v $(SYNTH_DIR)/stages $(LEC_DIR) "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_SOURCES)
 
 # Early sign-off on the placed DEF
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+# The sign-off configurations name their files under the releases' build folder
+SIGNOFF_BUILD ?= $(BUILD)
 early: $(PLACED)
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --early $(PLACE_DIR)/6_detail_place.def
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --early $(PLACE_DIR)/6_detail_place.def
 
 # Flow through placement with its checks
 
@@ -158,7 +163,7 @@ conflict-%:
 # Each part below is a step of scripts/ci.sh, which runs them all and counts
 # the passed and failed ones.
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/function
 
 ci-model:
 	python3 model/gpa_model.py selftest
@@ -178,3 +183,4 @@ ci:
 include flow/backend.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include flow/grade.mk

@@ -1,6 +1,6 @@
 # Back-end stages
 
-.PHONY: cts route eco finish gds views signoff signoff-1.0 signoff-command signoff-clock clock-report layout-picture pin-tables lec-final
+.PHONY: cts global-route route eco finish gds views signoff signoff-1.0 signoff-layout signoff-command signoff-clock clock-report layout-picture pin-tables lec-final
 
 # Libraries at the fast and typical corners
 FAST_LIBS := $(subst _SS_,_FF_,$(SLOW_LIBS))
@@ -41,6 +41,7 @@ $(eval $(call backend_stage,10_eco,flow/eco.tcl,$(DETAIL_ROUTE_ODB),$(ECO_ODB)))
 $(eval $(call backend_stage,11_finish,flow/finish.tcl,$(ECO_ODB),$(FINAL_ODB)))
 
 cts: $(CTS_ODB)
+global-route: $(GLOBAL_ROUTE_ODB)
 route: $(DETAIL_ROUTE_ODB)
 eco: $(ECO_ODB)
 finish: $(FINAL_ODB)
@@ -118,16 +119,17 @@ layout-picture: $(FINAL_ODB)
 	@ls -l $(LAYOUT_PNG)
 
 # Full sign-off from a clean checkout
-# Release 1.0 and then release 1.1, the change on its finished layout. For
-# each, every stage is rebuilt on a content change, then the sign-off command
-# runs in full and the project's own checks after it. Each records its status,
-# so that all of them run, and the target fails if any of them failed.
+# Release 1.0, release 1.1 (the change on 1.0's finished layout) and release
+# 2.0 (the 1.2 GHz grade, whose frozen check reads 1.1's layout). For each,
+# every stage is rebuilt on a content change, then the sign-off command runs
+# in full and the project's own checks after it. Each records its status, so
+# that all of them run, and the target fails if any of them failed.
 signoff:
 	@failed=0; \
-	for target in signoff-1.0 signoff-1.1; do \
+	for target in signoff-1.0 signoff-1.1 signoff-2.0; do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
 	done; \
-	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log; \
+	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log; \
 	exit $$failed
 
 SIGNOFF_JOBS ?= 8
@@ -136,7 +138,7 @@ SIGNOFF_STATUS := $(BUILD)/signoff_full.status
 CLOCK_STATUS := $(FINISH_DIR)/clock_report.status
 
 signoff-command: $(FINAL_GDS) views
-	{ $(RUN) signoff run $(SIGNOFF_CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
+	{ $(RUN) signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_DIR); \
 	  echo $$? > $(SIGNOFF_STATUS); } 2>&1 | tee $(BUILD)/signoff_full.log
 
 signoff-clock: $(FINAL_ODB)
@@ -145,8 +147,11 @@ signoff-clock: $(FINAL_ODB)
 
 # The project's own checks run in a second make, which reads the finished
 # layout's files once they exist.
+# signoff-layout serves each configuration that is built from the RTL: release
+# 1.0 here, and the grade in its own make.
 OWN_SIGNOFF_CHECKS := own-checks lec-final check-views bank-latency-note insertion-report
-signoff-1.0: signoff-command signoff-clock check-floorplan check-placed
+signoff-1.0: signoff-layout
+signoff-layout: signoff-command signoff-clock check-floorplan check-placed
 	@failed=0; \
 	for target in $(OWN_SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \

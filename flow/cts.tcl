@@ -1,6 +1,7 @@
 # Clock tree
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/vt_cones.tcl
 
 # Read the placed design at the slow and fast corners
 define_corners slow fast
@@ -152,8 +153,10 @@ read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold at both corners
+# Give the named cones' new buffers SLVT, then repair setup and hold at both corners
+apply_vt_cones
 repair_timing -setup -setup_margin $setup_repair_margin
+apply_vt_cones
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 check_placement

@@ -112,6 +112,7 @@ dict for {name state} $after {
 }
 global_route -end_incremental
 puts "eco: $touched nets rerouted"
+file delete -force $reports/route_drc.rpt
 if {$touched} {
     detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $signal_layer_min \
         -top_routing_layer $signal_layer_max -droute_time_limit $route_time_limit -verbose 1

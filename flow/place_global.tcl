@@ -1,7 +1,11 @@
 # Global placement
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/regions.tcl
 read_checkpoint $::env(FLOW_INPUT)
+
+# Keep the registers of the named clocks in their regions
+make_register_regions
 
 # Set the routing layers
 set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_layer_min-$clock_layer_max

@@ -31,6 +31,7 @@ file mkdir $reports
 # Route in detail on the signal layers
 # M8 and M9 carry only the supply mesh. The time limit ends a route that does
 # not converge with its violations listed, instead of running on.
+file delete -force $reports/route_drc.rpt
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $signal_layer_min -top_routing_layer $signal_layer_max \
     -droute_time_limit $route_time_limit -verbose 1
 

@@ -1,6 +1,8 @@
 # Global routing
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/vt_cones.tcl
+source [file dirname [info script]]/signal_tree.tcl
 source [file dirname [info script]]/../scripts/report_stage.tcl
 
 # Read the clocked design at the slow and fast corners
@@ -33,7 +35,11 @@ file mkdir $reports
 # Route every net on the gcell grid
 # Congestion is accepted here only so that its map can be written and read.
 # The stage stops below on overflow.
+trunk_rules
+mark_trunk_nets CLOCK
+file delete -force $reports/congestion.rpt
 global_route -allow_congestion -congestion_report_file $reports/congestion.rpt
+mark_trunk_nets SIGNAL
 
 # Stop on overflow
 set overflow 0
@@ -64,7 +70,9 @@ report_stage $reports/before_repair
 # Repair on the global routes and update them
 global_route -start_incremental
 repair_design
+apply_vt_cones
 repair_timing -setup -setup_margin $setup_repair_margin
+apply_vt_cones
 repair_timing -hold -hold_margin $hold_repair_margin
 detailed_placement
 check_placement

@@ -90,6 +90,12 @@ set scan_first_stage_pattern {*stage1*}
 set place_density 0.60
 set max_fanout 24
 set hold_margin 0.0
+# Cones of logic that take SLVT (flow/vt_cones.tcl) and inputs whose loads get
+# a planned buffer tree (flow/signal_tree.tcl), and clocks whose registers are
+# kept in a placement region (flow/regions.tcl); release 1.0 names none
+set vt_cones {}
+set signal_trees {}
+set register_regions {}
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFF*_SL SDF*_SL ICG*_SL DHL*_SL DLL*_SL *_ASAP7_75t_R}
 
 # Back end, from the clock tree to the finished layout
@@ -125,3 +131,11 @@ set route_time_limit 3600
 
 # Finish
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Settings of another configuration
+# A configuration other than release 1.0 names a file that sets only what
+# differs for it, each setting with its reason (make passes it as
+# FLOW_SETTINGS). Release 1.0 and 1.1 name none.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
+}

@@ -9,9 +9,12 @@ proc report_to {file args} {
     puts $text
 }
 
-# Write slack, paths, limits and area at both corners
+source [file dirname [info script]]/report_classes.tcl
+
+# Write slack, paths, limits, area and the path classes at both corners
 proc report_stage {reports} {
     file mkdir $reports
+    report_classes $reports/classes.txt slow fast
     foreach corner {slow fast} {
         puts "report: setup at $corner"
         report_to $reports/setup_$corner.txt report_checks -path_delay max -scenes $corner -format slack_only

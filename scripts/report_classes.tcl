@@ -1,0 +1,109 @@
+# Worst path of each path class
+# The grade's plan names the classes that its core clock binds; each judged
+# run reports the worst path of each, so that a change is read class by class.
+# Setup is read at the slow corner and hold at the fast one, in the timing
+# state of the session that sources this file (ideal or propagated clocks,
+# estimated or extracted wires).
+
+# Each class: name, kind (to: register data pins by cell pattern, from or to:
+# ports by pattern), patterns, and the checks it is read on
+set path_classes {
+    {lane_multiplier       to_cells   {g_lane*.u_lane.u_mul.*}                        setup}
+    {factor_multiplier     to_cells   {u_twiddle.g_lane*.u_facgen.*}                  setup}
+    {power_multiplier      to_cells   {u_twiddle.u_powers.*}                          setup}
+    {scan_enable_func      from_ports {scan_en}                                       setup}
+    {axi_ready_inputs      from_ports {axi_awready axi_wready axi_arready}            setup}
+    {passthru_output_hop   to_ports   {pt_out_*}                                      setup}
+    {passthru_input_hop    from_ports {pt_in_*}                                       setup}
+    {axi_other_inputs      from_ports {axi_b* axi_r*}                                 setup}
+    {axi_outputs           to_ports   {axi_aw* axi_w* axi_ar* axi_bready axi_rready} setup}
+    {ahb_and_irq           ports      {ahb_* irq}                                     setup}
+    {strip_stations        to_cells   {u_strip.* g_lane*.u_lane.operand_q*}          {setup hold}}
+    {all_paths             all        {}                                              {setup hold}}
+}
+
+# Data pins of the registers whose names match the patterns
+proc class_data_pins {patterns} {
+    set pins {}
+    foreach cell [get_cells -quiet $patterns] {
+        lappend pins {*}[get_pins -quiet "[get_full_name $cell]/D"]
+    }
+    return $pins
+}
+
+# The worst path of a class at a corner, as {slack start end} in ps, or {}
+proc class_worst {kind patterns delay corner} {
+    set scene [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+    switch -- $kind {
+        to_cells {
+            set pins [class_data_pins $patterns]
+            if {![llength $pins]} { return {} }
+            set paths [find_timing_paths -to $pins -path_delay $delay {*}$scene]
+        }
+        from_ports {
+            set ports [get_ports -quiet $patterns]
+            if {![llength $ports]} { return {} }
+            set paths [find_timing_paths -from $ports -path_delay $delay {*}$scene]
+        }
+        to_ports {
+            set ports [get_ports -quiet $patterns]
+            if {![llength $ports]} { return {} }
+            set paths [find_timing_paths -to $ports -path_delay $delay {*}$scene]
+        }
+        ports {
+            set ports [get_ports -quiet $patterns]
+            if {![llength $ports]} { return {} }
+            set paths [concat [find_timing_paths -from $ports -path_delay $delay {*}$scene] \
+                [find_timing_paths -to $ports -path_delay $delay {*}$scene]]
+        }
+        all {
+            set paths [find_timing_paths -path_delay $delay {*}$scene]
+        }
+        default { error "classes: kind $kind" }
+    }
+    set worst {}
+    foreach path $paths {
+        set slack [get_property $path slack]
+        if {![llength $worst] || $slack < [lindex $worst 0]} {
+            set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        }
+    }
+    return $worst
+}
+
+# Write the table of classes to a file and the log
+# A corner "" reads the session's only corner; hold_corner "none" leaves hold
+# out, before the clock tree, where hold is not yet repaired.
+proc report_classes {file setup_corner hold_corner} {
+    global path_classes
+    set lines {}
+    foreach entry $path_classes {
+        lassign $entry name kind patterns checks
+        foreach check $checks {
+            if {$check eq "hold"} {
+                if {$hold_corner eq "none"} {
+                    lappend lines [format "%-22s %-5s %9s  %s" $name hold "n/a" "not judged before the clock tree"]
+                    continue
+                }
+                set worst [class_worst $kind $patterns min $hold_corner]
+                set corner $hold_corner
+            } else {
+                set worst [class_worst $kind $patterns max $setup_corner]
+                set corner $setup_corner
+            }
+            if {![llength $worst]} {
+                lappend lines [format "%-22s %-5s %9s  %s" $name $check "none" "no constrained path"]
+                continue
+            }
+            lassign $worst slack start end
+            lappend lines [format "%-22s %-5s %+9.1f  %s -> %s (%s)" $name $check $slack $start $end [expr {$corner eq "" ? "slow" : $corner}]]
+        }
+    }
+    set channel [open $file w]
+    puts $channel [format "%-22s %-5s %9s  %s" class check "slack ps" "worst path (corner)"]
+    foreach line $lines {
+        puts $channel $line
+        puts "classes: $line"
+    }
+    close $channel
+}
