@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 units picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -70,11 +70,14 @@ cells-by-unit: $(SYNTH_DIR)/inputs.md5
 	grep -E "^=== |cells$$" $(UNIT_DIR)/reports/cells.txt
 
 # Layout stages
-# A configuration other than release 1.0 names the file of its own settings in
-# FLOW_SETTINGS; flow/settings.tcl reads it last.
+# A configuration other than release 1.0 names the files of its own settings
+# in FLOW_SETTINGS, which flow/settings.tcl reads last, and the other files
+# that those settings read in FLOW_INPUTS, so that the stages see their
+# changes.
 FLOW_SETTINGS ?=
-FLOW_ENV = FLOW_TOP=$(TOP) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOW_SETTINGS=$(FLOW_SETTINGS)
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/vt_cones.tcl flow/signal_tree.tcl flow/regions.tcl scripts/report_classes.tcl $(FUNC_SDC) $(FLOW_SETTINGS)
+FLOW_INPUTS ?=
+FLOW_ENV = FLOW_TOP=$(TOP) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOW_SETTINGS="$(FLOW_SETTINGS)"
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/vt_cones.tcl flow/signal_tree.tcl flow/regions.tcl scripts/report_classes.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOW_INPUTS)
 FLOOR_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
@@ -175,6 +178,8 @@ ci-flow: check-placed check-floorplan early
 ci-lec: lec
 
 ci-eco1: eco1-function
+
+ci-grade: grade-function
 
 ci:
 	scripts/ci.sh

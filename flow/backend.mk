@@ -120,17 +120,26 @@ layout-picture: $(FINAL_ODB)
 
 # Full sign-off from a clean checkout
 # Release 1.0, release 1.1 (the change on 1.0's finished layout) and release
-# 2.0 (the 1.2 GHz grade, whose frozen check reads 1.1's layout). For each,
-# every stage is rebuilt on a content change, then the sign-off command runs
-# in full and the project's own checks after it. Each records its status, so
-# that all of them run, and the target fails if any of them failed.
+# 2.0 (the 1.2 GHz grade, whose frozen check reads 1.1's layout and whose
+# views are compared with 1.1's). For each, every stage is rebuilt on a
+# content change, then the sign-off command runs in full and the project's
+# own checks after it. The 1.0 and 1.1 layouts and views are built first;
+# then releases 1.0 and 1.1 (on CPUS, logged in signoff_releases.log) and the
+# grade (on SIGNOFF_GRADE_CPUS, logged in signoff_grade.log) are signed off
+# side by side, each at THREADS threads. Each records its status, so that all
+# of them run, and the target fails if any of them failed.
+SIGNOFF_GRADE_CPUS ?= 8-14
 signoff:
-	@failed=0; \
-	for target in signoff-1.0 signoff-1.1 signoff-2.0; do \
-	  $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; failed=1; }; \
-	done; \
+	@rm -f $(BUILD)/signoff.failed
+	@$(MAKE) --no-print-directory eco1-gds eco1-views || { echo "signoff: the 1.0 and 1.1 layouts failed"; exit 1; }
+	@{ for target in signoff-1.0 signoff-1.1; do \
+	     $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
+	   done; } > $(BUILD)/signoff_releases.log 2>&1 & \
+	$(MAKE) --no-print-directory signoff-2.0 CPUS=$(SIGNOFF_GRADE_CPUS) > $(BUILD)/signoff_grade.log 2>&1 \
+	  || { echo "signoff: signoff-2.0 failed"; echo signoff-2.0 >> $(BUILD)/signoff.failed; }; \
+	wait; \
 	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log; \
-	exit $$failed
+	if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(cat $(BUILD)/signoff.failed | tr '\n' ' ')"; exit 1; fi
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
@@ -149,7 +158,7 @@ signoff-clock: $(FINAL_ODB)
 # layout's files once they exist.
 # signoff-layout serves each configuration that is built from the RTL: release
 # 1.0 here, and the grade in its own make.
-OWN_SIGNOFF_CHECKS := own-checks lec-final check-views bank-latency-note insertion-report
+OWN_SIGNOFF_CHECKS := own-checks lec-final check-views bank-latency-note insertion-report vt-by-unit
 signoff-1.0: signoff-layout
 signoff-layout: signoff-command signoff-clock check-floorplan check-placed
 	@failed=0; \

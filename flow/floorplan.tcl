@@ -209,6 +209,27 @@ set_io_pin_constraint -pin_names $north_pins -region [format "top:%.3f-%.3f" $ce
 place_pins -hor_layers $edge_layers_horizontal -ver_layers $edge_layers_vertical -corner_avoidance 5 \
     -min_distance $pin_min_distance
 
+# A configuration that drops into another layout's place takes that layout's
+# pins: each pin's box replaces the one placed above, exactly as given
+proc pin_box {name layer x0 y0 x1 y1 status} {
+    global block
+    set term [$block findBTerm $name]
+    if {$term eq "NULL"} { error "floorplan: no port $name for its pin box" }
+    foreach pin [$term getBPins] {
+        odb::dbBPin_destroy $pin
+    }
+    set pin [odb::dbBPin_create $term]
+    set tech_layer [[ord::get_db_tech] findLayer $layer]
+    if {$tech_layer eq "NULL"} { error "floorplan: no layer $layer for the pin of $name" }
+    odb::dbBox_create $pin $tech_layer $x0 $y0 $x1 $y1
+    # odb calls DEF's FIXED status FIRM
+    $pin setPlacementStatus [string map {FIXED FIRM} $status]
+}
+if {$pin_placement ne ""} {
+    source $pin_placement
+    puts "floorplan: pins placed as in $pin_placement"
+}
+
 # Save the floorplan
 write_db $::env(FLOW_OUTPUT)
 write_def [file rootname $::env(FLOW_OUTPUT)].def

@@ -21,9 +21,16 @@ GRADE_PERIOD_NS := 0.833
 # grade's, so that the die stays 380.16 x 190.08 um.
 GRADE_CELL_AREA := 9525
 
+# The grade's own settings: the drop-in (release 1.1's pins) and the levers.
+# GRADE_SETTINGS=flow/grade_1200_pins.tcl builds the grade's sources and
+# constraints with release 1.0's settings and release 1.1's pins, as the first
+# placement of the grade's record was made.
+GRADE_SETTINGS ?= flow/grade_1200_pins.tcl flow/grade_1200.tcl
+GRADE_INPUTS := flow/pins_1.1.tcl
+
 GRADE_VARS = GRADE=1200 BUILD=$(GRADE_DIR) RTL_SOURCES="$(GRADE_RTL)" \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) CHECKS_SDCS="$(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)" \
-  SIGNOFF_CONFIG=signoff/$(TOP)_1200.toml SIGNOFF_BUILD=$(BUILD) FLOW_SETTINGS=flow/grade_1200.tcl \
+  SIGNOFF_CONFIG=signoff/$(TOP)_1200.toml SIGNOFF_BUILD=$(BUILD) FLOW_SETTINGS="$(GRADE_SETTINGS)" FLOW_INPUTS="$(GRADE_INPUTS)" \
   FLOORPLAN_CELL_AREA=$(GRADE_CELL_AREA)
 
 # Release 1.1's sources for the grade
@@ -48,6 +55,20 @@ grade-src: $(GRADE_SRC)/design.json
 # Any stage or check of the grade: make grade-TARGET runs TARGET in the grade's make
 grade-%: $(GRADE_SRC)/design.json FORCE
 	$(MAKE) --no-print-directory $(GRADE_VARS) $*
+
+# Picture of the path classes' worst paths on a stage's layout
+GRADE_PICTURE_STAGE ?= place/reports
+GRADE_PICTURE_DEF ?= $(GRADE_DIR)/place/6_detail_place.def
+GRADE_PICTURE ?= $(GRADE_DIR)/classes.png
+grade-picture:
+	$(RUN) $(PYTHON_EXE) scripts/draw_classes.py --def $(GRADE_PICTURE_DEF) --lef $(wordlist 2,99,$(STREAM_LEFS)) \
+	  --cells $(GRADE_DIR)/$(GRADE_PICTURE_STAGE)/classes.cells --title "$(GRADE_PICTURE_TITLE)" --out $(GRADE_PICTURE)
+
+# Function checks of the grade's configuration, as CI runs them: the locked
+# files, the design description at the grade's clock and the locked bench
+.PHONY: grade-function
+grade-function: $(GRADE_SRC)/design.json
+	signoff run signoff/$(TOP)_1200.toml -D build=$(BUILD) --only lock,design,bench -j $(THREADS) --out $(GRADE_DIR)/signoff/function
 
 # Views of the grade against release 1.1's
 grade-compare-views:

@@ -1,6 +1,7 @@
-# Settings of the 1.2 GHz speed grade (release 2.0)
-# flow/settings.tcl reads this file last, so that each entry here replaces
-# release 1.0's value for the grade only. Each entry gives its reason.
+# Settings of the 1.2 GHz speed grade (release 2.0): the levers
+# flow/settings.tcl reads this file after flow/grade_1200_pins.tcl, so that
+# each entry here replaces release 1.0's value for the grade only. Each entry
+# gives its reason and the run record that judged it.
 
 # SLVT by cone (lever 1 of the grade's plan, runs/grade-1.rst)
 # At 833 ps the five modular multipliers (two lanes, the two factor
@@ -29,14 +30,15 @@ set signal_trees {
     {scan_en {{16 BUFx12f_ASAP7_75t_SL} {12 BUFx16f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}} 2 BUFx24_ASAP7_75t_SL 100}
 }
 
-# The fabric clock's registers beside its pin (lever 2, runs/grade-1.rst)
+# The fabric clock's registers beside its pin (lever 2, runs/grade-4.rst)
 # scan_en's hclk budget counts from the mean insertion of the hclk tree, and
 # timing-driven placement pulled the register file 90 um away from the hclk
 # pin and the AHB-Lite pins, toward the core that reads its configuration:
 # the hclk tree took 138 ps on average. The registers of hclk are kept in the
-# free corner between the inverse twiddle table and bank 6, under those pins.
+# free stretch under those pins (hclk at x 111.6 um on the north edge),
+# between bank 2 and the forward twiddle table.
 set register_regions {
-    {hclk {240 150 278 188}}
+    {hclk {98 146 142 188}}
 }
 
 # SLVT clock buffers (lever 3, runs/grade-1.rst)

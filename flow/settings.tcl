@@ -35,6 +35,9 @@ set pass_layer M6
 set edge_layers_horizontal {M4 M6}
 set edge_layers_vertical {M5 M7}
 set pin_min_distance 0.56
+# A file of place_pin commands that replaces the pins placed above; release
+# 1.0 places its own
+set pin_placement ""
 
 # Routing layers
 set signal_layer_min M2
@@ -133,9 +136,11 @@ set route_time_limit 3600
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Settings of another configuration
-# A configuration other than release 1.0 names a file that sets only what
-# differs for it, each setting with its reason (make passes it as
-# FLOW_SETTINGS). Release 1.0 and 1.1 name none.
-if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
-    source $::env(FLOW_SETTINGS)
+# A configuration other than release 1.0 names files that set only what
+# differs for it, each setting with its reason (make passes them as
+# FLOW_SETTINGS, read in order). Release 1.0 and 1.1 name none.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach settings_file $::env(FLOW_SETTINGS) {
+        source $settings_file
+    }
 }

@@ -152,17 +152,30 @@ check-clock-slew:
 # 1 nm grid and the GDS's 0.25 nm and stays far under the 24 nm pin width.
 # A model slack may differ from flat timing by 5 ps at most. That is under the
 # 8 ps hold uncertainty, so an error within it stays inside a margin that the
-# constraints already hold.
+# constraints already hold. Every model is compared: the three functional
+# corners and shift at SS.
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_CHECK_SUMMARY = $(VIEWS_DIR)/check_views.txt
 VIEWS_CHECK_ODB ?= $(FINAL_ODB)
 VIEWS_CHECK_SPEF ?= $(FINISH_DIR)/$(TOP).spef
-VIEWS_CHECK_CORNERS := ss ff
+VIEWS_CHECK_CORNERS := ss tt ff shift_ss
 VIEWS_CHECK_PORTS := axi_rdata[0] axi_araddr[0] pt_in_data[0] pt_out_data[0] ahb_hwdata[0]
+# In shift the scan enable selects the scan inputs, so the functional inputs
+# have no path to a register; the shift model is read at the scan ports and
+# at outputs that still toggle.
+VIEWS_CHECK_PORTS_shift_ss := scan_in[0] scan_out[0] scan_in[7] scan_out[7] pt_out_data[0] axi_araddr[0]
 VIEWS_PIN_TOLERANCE := 0.005
 VIEWS_TIMING_TOLERANCE := 5
 VIEWS_CHECK_TIMEOUT := 900
-VIEWS_TIMING_ENV = $(FLOW_ENV) CHECK_CORNER=$* CHECK_SDC=$(VIEWS_DIR)/model_func.sdc CHECK_PORTS="$(VIEWS_CHECK_PORTS)" \
+# Each check's libraries, constraints, model and ports, by corner and mode
+VIEWS_CHECK_LIBS_ss = $(VIEW_LIBS_ss)
+VIEWS_CHECK_LIBS_tt = $(VIEW_LIBS_tt)
+VIEWS_CHECK_LIBS_ff = $(VIEW_LIBS_ff)
+VIEWS_CHECK_LIBS_shift_ss = $(VIEW_LIBS_ss)
+VIEWS_CHECK_MODE = $(if $(filter shift_%,$*),shift,func)
+VIEWS_CHECK_MODEL = $(VIEWS_DIR)/$(TOP)_$(if $(filter shift_%,$*),$*,func_$*).lib
+VIEWS_TIMING_ENV = $(FLOW_ENV) CHECK_CORNER=$* CHECK_SDC=$(VIEWS_DIR)/model_$(VIEWS_CHECK_MODE).sdc \
+  CHECK_PORTS="$(or $(VIEWS_CHECK_PORTS_$*),$(VIEWS_CHECK_PORTS))" \
   CHECK_FIGURES=$(VIEWS_CHECK_DIR)/flat_$*.txt CHECK_DIR=$(VIEWS_CHECK_DIR) CHECK_TOLERANCE=$(VIEWS_TIMING_TOLERANCE)
 
 .PHONY: check-views check-views-layout $(addprefix check-views-timing-,$(VIEWS_CHECK_CORNERS))
@@ -178,15 +191,15 @@ check-views-layout:
 	@grep "^views:" $(VIEWS_CHECK_DIR)/layout.log
 	@grep -q "^views: pass" $(VIEWS_CHECK_DIR)/layout.log
 
-# Timing model against flat routed timing, one corner and one session at a time
+# Timing model against flat routed timing, one corner or mode and one session at a time
 $(addprefix check-views-timing-,$(VIEWS_CHECK_CORNERS)): check-views-timing-%:
 	@mkdir -p $(VIEWS_CHECK_DIR)
 	@rm -f $(VIEWS_CHECK_DIR)/flat_$*.txt $(VIEWS_CHECK_DIR)/flat_$*.log $(VIEWS_CHECK_DIR)/model_$*.log
-	@$(VIEWS_TIMING_ENV) FLOW_LIBS="$(VIEW_LIBS_$*) $(MACRO_LIBS)" CHECK_SIDE=flat CHECK_ODB=$(VIEWS_CHECK_ODB) CHECK_SPEF=$(VIEWS_CHECK_SPEF) \
+	@$(VIEWS_TIMING_ENV) FLOW_LIBS="$(VIEWS_CHECK_LIBS_$*) $(MACRO_LIBS)" CHECK_SIDE=flat CHECK_ODB=$(VIEWS_CHECK_ODB) CHECK_SPEF=$(VIEWS_CHECK_SPEF) \
 	  timeout $(VIEWS_CHECK_TIMEOUT) $(RUN) $(PNR) scripts/check_timing_model.tcl > $(VIEWS_CHECK_DIR)/flat_$*.log 2>&1 \
 	  || { grep "^views:" $(VIEWS_CHECK_DIR)/flat_$*.log; grep -i -E "error|fatal" $(VIEWS_CHECK_DIR)/flat_$*.log | grep -v "^views:" | tail -5; echo "views: FAIL $* flat timing"; exit 1; }
 	@grep "^views:" $(VIEWS_CHECK_DIR)/flat_$*.log
-	@$(VIEWS_TIMING_ENV) FLOW_LIBS="$(MACRO_LIBS)" CHECK_SIDE=model CHECK_MODEL=$(VIEWS_DIR)/$(TOP)_func_$*.lib \
+	@$(VIEWS_TIMING_ENV) FLOW_LIBS="$(MACRO_LIBS)" CHECK_SIDE=model CHECK_MODEL=$(VIEWS_CHECK_MODEL) \
 	  timeout $(VIEWS_CHECK_TIMEOUT) $(RUN) $(PNR) scripts/check_timing_model.tcl > $(VIEWS_CHECK_DIR)/model_$*.log 2>&1 \
 	  || { grep "^views:" $(VIEWS_CHECK_DIR)/model_$*.log; grep -i -E "error|fatal" $(VIEWS_CHECK_DIR)/model_$*.log | grep -v "^views:" | tail -5; echo "views: FAIL $* timing model"; exit 1; }
 	@grep "^views:" $(VIEWS_CHECK_DIR)/model_$*.log
@@ -206,7 +219,7 @@ check-views:
 	  grep -h "^views:" $(VIEWS_CHECK_DIR)/layout.log 2>/dev/null | grep -v -E "$(VIEWS_PROGRESS)"; \
 	  for corner in $(VIEWS_CHECK_CORNERS); do grep -h "^views:" $(VIEWS_CHECK_DIR)/model_$$corner.log 2>/dev/null \
 	    || grep -h "^views:" $(VIEWS_CHECK_DIR)/flat_$$corner.log 2>/dev/null; done | grep -v -E "$(VIEWS_PROGRESS)"; \
-	  echo "views: not compared here: the tt and shift_ss models, the netlist, the SPEF and the SDC views"; \
+	  echo "views: not compared here: the netlist, the SPEF and the SDC views"; \
 	  if [ -n "$$failed" ]; then echo "views: FAIL, failed checks:$$failed"; else echo "views: pass, every check passed"; fi; \
 	} > $(VIEWS_CHECK_SUMMARY); \
 	echo "views: wrote $(VIEWS_CHECK_SUMMARY)"; \
@@ -274,3 +287,11 @@ compare-views:
 	@python3 scripts/compare_views.py --old $(COMPARE_OLD) --new $(COMPARE_NEW) --labels $(COMPARE_LABELS) --def $(COMPARE_DEF) \
 	  --pins $(PIN_TABLES_DIR) --scratch $(COMPARE_DIR)/pins --table $(COMPARE_DIR)/liberty.rst --top $(TOP) 2>&1 \
 	  | tee $(COMPARE_DIR)/compare.log
+
+# SLVT share by unit, a report for the run record
+.PHONY: vt-by-unit
+vt-by-unit:
+	@mkdir -p $(CHECKS_DIR)
+	@$(CHECKS_LAYOUT_ENV) CHECK_TABLE=$(CHECKS_DIR)/vt_units.txt $(RUN) $(PNR) scripts/report_vt_units.tcl > $(CHECKS_DIR)/vt_units.log 2>&1 \
+	  || { grep "^vt units:" $(CHECKS_DIR)/vt_units.log; grep -i -E "error|fatal" $(CHECKS_DIR)/vt_units.log | tail -5; echo "vt units: FAIL"; exit 1; }
+	@grep "^vt units:" $(CHECKS_DIR)/vt_units.log

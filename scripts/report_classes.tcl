@@ -31,7 +31,8 @@ proc class_data_pins {patterns} {
     return $pins
 }
 
-# The worst path of a class at a corner, as {slack start end} in ps, or {}
+# The worst path of a class at a corner, as {slack start end cells} in ps,
+# or {}; cells lists the path's instances from endpoint to startpoint
 proc class_worst {kind patterns delay corner} {
     set scene [expr {$corner eq "" ? {} : [list -scenes $corner]}]
     switch -- $kind {
@@ -65,18 +66,27 @@ proc class_worst {kind patterns delay corner} {
     foreach path $paths {
         set slack [get_property $path slack]
         if {![llength $worst] || $slack < [lindex $worst 0]} {
-            set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+            set cells {}
+            foreach pin [[$path path] pins] {
+                set instance [$pin instance]
+                if {$instance eq "NULL" || $instance eq ""} continue
+                set name [get_full_name $instance]
+                if {$name ne "" && [lindex $cells end] ne $name} { lappend cells $name }
+            }
+            set worst [list $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] $cells]
         }
     }
     return $worst
 }
 
-# Write the table of classes to a file and the log
+# Write the table of classes to a file and the log, and the cells of each
+# class's worst setup path to FILE with the extension .cells
 # A corner "" reads the session's only corner; hold_corner "none" leaves hold
 # out, before the clock tree, where hold is not yet repaired.
 proc report_classes {file setup_corner hold_corner} {
     global path_classes
     set lines {}
+    set cell_lines {}
     foreach entry $path_classes {
         lassign $entry name kind patterns checks
         foreach check $checks {
@@ -95,7 +105,10 @@ proc report_classes {file setup_corner hold_corner} {
                 lappend lines [format "%-22s %-5s %9s  %s" $name $check "none" "no constrained path"]
                 continue
             }
-            lassign $worst slack start end
+            lassign $worst slack start end cells
+            if {$check eq "setup" && $name ne "all_paths"} {
+                foreach cell $cells { lappend cell_lines "$name $cell" }
+            }
             lappend lines [format "%-22s %-5s %+9.1f  %s -> %s (%s)" $name $check $slack $start $end [expr {$corner eq "" ? "slow" : $corner}]]
         }
     }
@@ -105,5 +118,8 @@ proc report_classes {file setup_corner hold_corner} {
         puts $channel $line
         puts "classes: $line"
     }
+    close $channel
+    set channel [open [file rootname $file].cells w]
+    puts $channel [join $cell_lines \n]
     close $channel
 }
