@@ -129,13 +129,17 @@ layout-picture: $(FINAL_ODB)
 # side by side, each at THREADS threads. Each records its status, so that all
 # of them run, and the target fails if any of them failed.
 SIGNOFF_GRADE_CPUS ?= 8-14
+# Flags of the sign-off command for each side; two runs with --record at once
+# would both rewrite runs/signoff.csv, so give --record to one side only
+SIGNOFF_RELEASES_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff:
 	@rm -f $(BUILD)/signoff.failed
 	@$(MAKE) --no-print-directory eco1-gds eco1-views || { echo "signoff: the 1.0 and 1.1 layouts failed"; exit 1; }
 	@{ for target in signoff-1.0 signoff-1.1; do \
-	     $(MAKE) --no-print-directory $$target || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
+	     $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
 	   done; } > $(BUILD)/signoff_releases.log 2>&1 & \
-	$(MAKE) --no-print-directory signoff-2.0 CPUS=$(SIGNOFF_GRADE_CPUS) > $(BUILD)/signoff_grade.log 2>&1 \
+	$(MAKE) --no-print-directory signoff-2.0 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" > $(BUILD)/signoff_grade.log 2>&1 \
 	  || { echo "signoff: signoff-2.0 failed"; echo signoff-2.0 >> $(BUILD)/signoff.failed; }; \
 	wait; \
 	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log; \
