@@ -70,10 +70,11 @@ grade-picture:
 grade-function: $(GRADE_SRC)/design.json
 	signoff run signoff/$(TOP)_1200.toml -D build=$(BUILD) --only lock,design,bench -j $(THREADS) --out $(GRADE_DIR)/signoff/function
 
-# Views of the grade against release 1.1's
+# Views of the grade against release 1.1's, with the arcs of every port group
 grade-compare-views:
 	$(MAKE) --no-print-directory compare-views COMPARE_OLD=$(BUILD)/eco1/views COMPARE_NEW=$(GRADE_DIR)/views \
-	  COMPARE_DEF=$(GRADE_DIR)/finish/$(TOP).def COMPARE_DIR=$(GRADE_DIR)/compare COMPARE_LABELS="1.1 2.0"
+	  COMPARE_DEF=$(GRADE_DIR)/finish/$(TOP).def COMPARE_DIR=$(GRADE_DIR)/compare COMPARE_LABELS="1.1 2.0" \
+	  COMPARE_PORTS="axi_* pt_* ahb_* irq scan_*"
 
 # Sign-off of release 2.0: the sign-off command, the own checks, and the views
 # against release 1.1's, which the frozen check also reads

@@ -280,12 +280,16 @@ COMPARE_NEW ?= $(BUILD)/eco1/views
 COMPARE_DEF ?= $(BUILD)/eco1/finish/$(TOP).def
 COMPARE_DIR ?= $(BUILD)/eco1/compare
 COMPARE_LABELS ?= 1.0 1.1
+# Ports whose timing arcs are compared; empty compares the register port's and
+# the interrupt's, which release 1.1 changed
+COMPARE_PORTS ?=
 
 .PHONY: compare-views
 compare-views:
 	@mkdir -p $(COMPARE_DIR)
 	@python3 scripts/compare_views.py --old $(COMPARE_OLD) --new $(COMPARE_NEW) --labels $(COMPARE_LABELS) --def $(COMPARE_DEF) \
-	  --pins $(PIN_TABLES_DIR) --scratch $(COMPARE_DIR)/pins --table $(COMPARE_DIR)/liberty.rst --top $(TOP) 2>&1 \
+	  --pins $(PIN_TABLES_DIR) --scratch $(COMPARE_DIR)/pins --table $(COMPARE_DIR)/liberty.rst --top $(TOP) \
+	  $(if $(COMPARE_PORTS),--ports $(COMPARE_PORTS)) 2>&1 \
 	  | tee $(COMPARE_DIR)/compare.log
 
 # SLVT share by unit, a report for the run record

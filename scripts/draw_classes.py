@@ -2,9 +2,10 @@
 
 Reads a DEF (placed or routed), the cell and macro LEFs for their sizes, and
 the cells file that report_classes writes (class, then the instances of its
-worst setup path from endpoint to startpoint). Draws the die, the macros and,
-for each class in its own colour, the path's cells joined in path order, with
-a legend. Writes a PNG.
+worst setup path from endpoint to startpoint, and the launch clock's tree
+buffers behind it). Draws the die, the macros and, for each class in its own
+colour, the data path's cells joined in path order, with a legend; the clock
+tree's buffers (clkbuf_*) are left out. Writes a PNG.
 """
 import argparse
 import re
@@ -32,7 +33,7 @@ units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(value) / units for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)", text).groups()]
 places = {}
 macros = []
-pattern = r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
+pattern = r"-\s+(\S+)\s+(\S+)\s+(?:\+\s+SOURCE\s+\S+\s+)?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)"
 for name, master, x, y, orientation in re.findall(pattern, text):
     if master not in sizes:
         continue
@@ -48,7 +49,7 @@ print(f"classes picture: read {args.def_file}, {len(places)} cells, {len(macros)
 classes = {}
 for line in open(args.cells):
     fields = line.split()
-    if len(fields) == 2:
+    if len(fields) == 2 and not fields[1].startswith("clkbuf_"):
         classes.setdefault(fields[0], []).append(fields[1])
 if not classes:
     raise SystemExit(f"classes picture: no class in {args.cells}")
