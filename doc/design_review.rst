@@ -194,3 +194,55 @@ out of budget, and reported the faults below.
      - The specification said that every AXI input is taken into a flop, but the three ready inputs steer issue logic up to about ten cells deep in the cycle in which they arrive.
      - The specification and the interface description say so; the paths stay inside the 563 ps left by the port budget.
      - Sign-off ``slack`` on the AXI inputs
+
+Review of the grade's plan
+==========================
+
+The plan's section on the 1.2 GHz grade (release 2.0) and release 1.1's results were reviewed before
+the grade was built; findings SG-1 to SG-5 are the review's, with their fixes. Findings G-1 and G-2 are
+from the review of release 1.1 and are taken up by the grade's job.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - SG-1
+     - high
+     - The plan named the strip stations as the new closure class. Release 1.1's bank latency note gives them over 380 ps of setup slack and only 16.6 to 18.7 ps of hold at FF. At 833 ps the failing classes are the multipliers, ``scan_en`` in func mode, the AXI ready inputs and the pass-through output hop.
+     - The plan takes the class table; SLVT goes to the multiplier cones, the scan-enable tree and the ready cones, and the stations stay LVT for their hold.
+     - The class table of every stage (``scripts/report_classes.tcl``) at the first placement (``runs/grade-1.rst``) and every judged run after (``runs/grade-2.rst`` to ``runs/grade-5.rst``)
+   * - SG-2
+     - high
+     - The plan's RTL lever added a multiplier stage that the static schedule would absorb, but the factor generator's six recurrences through the five-stage multiplier and the lanes' write phases leave no spare cycle.
+     - The RTL lever comes last, and rebalances the five stages first. It was not needed: the first three levers closed every class, so the grade's RTL is release 1.1's.
+     - The locked bench, coverage, mutants (drawn on the grade's RTL), gate-level runs on both netlists and equivalence of the hand-off netlist in the grade's full run (``runs/grade-5.rst``); no ``runs/rtl-change`` record, since no RTL changed
+   * - SG-3
+     - medium
+     - A grade SDC that differed only in the period would keep the 943 ps crossing and reset bounds and the 190 ps functional scan budget.
+     - One SDC source per mode with the core period in one variable and the crossing and reset bounds and the scan budgets derived from it (``constraints/gdynia_pa_1200_func.sdc``, ``_shift.sdc``).
+     - Sign-off ``sdc`` and ``exceptions`` on the grade (``runs/grade-5.rst``)
+   * - SG-4
+     - medium
+     - The draft limits held the port budgets in ``func`` only.
+     - The grade's locked limits give the four port budgets in both modes; the scan ports keep the specification's rule.
+     - Sign-off ``slack`` and ``constrained`` in ``shift`` on the grade (``runs/grade-5.rst``)
+   * - SG-5
+     - low
+     - The locked open-items list has the one row ``*``.
+     - Kept; the project lists only what it must, each with its reason, in ``tb/pending``.
+     - ``signoff lock`` in CI (steps ``function`` and ``grade`` of ``make ci``)
+   * - G-1
+     - low
+     - Release 1.1's goal on rerouted nets was raised after the first judged run missed it.
+     - The grade's goals are the locked limits' (``bench_block4k_cycles``, ``die_area_um2``), set before any run; the project added none of its own, so none was set after a run.
+     - Sign-off ``goals`` on the grade (``runs/grade-5.rst``)
+   * - G-2
+     - low
+     - The TT and shift timing models were never compared with flat timing.
+     - ``make check-views`` compares all four models, SS, TT, FF and shift at SS, with flat timing on every release.
+     - ``make check-views`` in each full run (release 1.1's views: TT within 0.49 ps, shift within 0.54 ps; the grade's in ``runs/grade-5.rst``)

@@ -32,12 +32,16 @@ The chip carries two of these engines. One block of n bits takes the cycles belo
 
 A block started at once after a core reset waits about 930 cycles for the twiddle tables. The
 specification's goal for a 4,096-bit block is the two-lane bound, 128,000 / LANES = 64,000 cycles,
-which the block meets.
+which the block meets. Release 2.0 runs the same schedule on its 833 ps clock: the workload's block
+read 49,023 cycles in the grade's bench run against 49,065 at 943 ps (the bench counts across the
+crossings with the 2.0 ns fabric clock, whose length in core cycles follows the clocks' ratio; the
+42 cycles were not traced further), so a 4,096-bit block takes about 41 us.
 
 Clocks and resets
 =================
 
-Connect ``clk`` to the core clock (943 ps) and ``hclk`` to the fabric clock (2.0 ns). The two are
+Connect ``clk`` to the core clock (943 ps; 833 ps for release 2.0) and ``hclk`` to the fabric clock
+(2.0 ns). The two are
 asynchronous, and every crossing between them is inside the block. Both clocks must run while either
 reset is asserted.
 
@@ -120,6 +124,10 @@ on-chip variation and 30 ps of setup uncertainty.
                                                      ``scan_out[7]``: hclk, 400 ps)
    ``scan_*``, shift         both    1.5 ns          the rest of the 5 ns shift period
    ========================  ======  ==============  =================================================
+
+The budgets are the same in release 2.0 at 833 ps; inside the block that leaves 453 ps on the AXI
+port, 408 ps on each pass-through hop, and 166.6 ps for the functional ``scan_*`` budget on ``clk`` (a
+fifth of the period; 400 ps on ``hclk``).
 
 Every AXI output and the data and response inputs sit on a register at the port. The three ready
 inputs also steer issue logic in the cycle in which they arrive, so their external delay must stay
@@ -369,6 +377,114 @@ clock-to-output of ``ahb_hreadyout`` at SS (its register drives one more gate), 
 ``ahb_haddr[4]``, ``ahb_haddr[6]`` and ``ahb_hwdata[2]`` grew by 11 to 14 ps at SS. Every such arc
 stays inside the 1.0 ns budget, with the margins of the tables above.
 
+Release 2.0, the 1.2 GHz grade
+------------------------------
+
+The grade has its own placement and clock trees, so every figure above changes; its outline, pins and
+pin order are release 1.1's. Its clock trees are built of SLVT buffers, and its ``hclk`` registers
+stand in a region under the ``hclk`` and AHB-Lite pins, so both trees are shorter than release 1.1's.
+The figures were measured by ``make insertion-report`` in the grade's make (``make
+grade-insertion-report``) on ``build/g1200/finish/11_finish.odb`` with the grade's SPEF, in the full
+run of ``runs/grade-5.rst``, one corner a session, with propagated clocks. All times are in ps.
+
+.. table:: Release 2.0: insertion delay to the registers
+
+   ========  ======  =========  =====  =====  =======  ===================
+   Clock     Corner  Registers  Least  Mean   Largest  Mean, release 1.1
+   ========  ======  =========  =====  =====  =======  ===================
+   ``clk``   SS      16,654     172.7  179.5  186.7    217.6
+   ``clk``   TT      16,654     134.9  141.4  149.3    165.3
+   ``clk``   FF      16,654     112.0  121.2  130.2    135.6
+   ``hclk``  SS      336        84.1   86.2   87.5     113.6
+   ``hclk``  TT      336        65.2   67.7   69.3     86.5
+   ``hclk``  FF      336        55.1   58.0   59.9     71.2
+   ========  ======  =========  =====  =====  =======  ===================
+
+.. table:: Release 2.0: insertion delay to the macro clock pins (``clk``)
+
+   ==============================  ====  ======  =====  =====  =======
+   Macros                          Pins  Corner  Least  Mean   Largest
+   ==============================  ====  ======  =====  =====  =======
+   strip banks (256x256)           8     SS      185.4  197.6  222.0
+   strip banks (256x256)           8     TT      145.6  155.9  174.7
+   strip banks (256x256)           8     FF      124.6  133.9  149.6
+   twiddle tables (64x256)         2     SS      196.6  197.4  198.2
+   twiddle tables (64x256)         2     TT      157.5  158.2  158.8
+   twiddle tables (64x256)         2     FF      136.8  137.4  138.0
+   row buffers (128x64)            16    SS      189.2  191.8  194.7
+   row buffers (128x64)            16    TT      149.2  151.1  153.8
+   row buffers (128x64)            16    FF      128.2  129.6  132.8
+   ==============================  ====  ======  =====  =====  =======
+
+.. table:: Release 2.0: inputs, arrival at the port after the clock pin's edge
+
+   ===========  ========  ====  ======  ==============  ===============  ===================
+   Inputs       Clock     Bits  Corner  Latest (setup)  Earliest (hold)  Release 1.1
+   ===========  ========  ====  ======  ==============  ===============  ===================
+   ``pt_in_*``  ``clk``   265   SS      709.4           140.6            797.2, 178.9
+   ``pt_in_*``  ``clk``   265   TT      723.8           111.2            815.5, 133.8
+   ``pt_in_*``  ``clk``   265   FF      734.0           100.4            822.4, 110.7
+   ``axi_*``    ``clk``   265   SS      614.6           124.9            699.5, 152.9
+   ``axi_*``    ``clk``   265   TT      676.9           110.5            770.6, 127.1
+   ``axi_*``    ``clk``   265   FF      704.2           101.7            799.0, 111.1
+   ``ahb_*``    ``hclk``  51    SS      1331.0          34.3             1389.7, 71.5
+   ``ahb_*``    ``hclk``  51    TT      1531.0          36.3             1557.5, 59.8
+   ``ahb_*``    ``hclk``  51    FF      1637.3          37.3             1651.5, 52.4
+   ===========  ========  ====  ======  ==============  ===============  ===================
+
+.. table:: Release 2.0: outputs, clock-to-output after the clock pin's edge
+
+   ============  ========  ====  ======  =====  =======  ===========
+   Outputs       Clock     Bits  Corner  Least  Largest  Release 1.1
+   ============  ========  ====  ======  =====  =======  ===========
+   ``pt_out_*``  ``clk``   265   SS      255.0  502.8    284.4, 623.9
+   ``pt_out_*``  ``clk``   265   TT      197.2  376.6    215.4, 467.9
+   ``pt_out_*``  ``clk``   265   FF      165.1  316.5    175.5, 377.8
+   ``axi_*``     ``clk``   382   SS      239.8  406.6    291.5, 459.9
+   ``axi_*``     ``clk``   382   TT      185.4  300.9    218.3, 332.7
+   ``axi_*``     ``clk``   382   FF      155.4  241.6    175.9, 259.5
+   ``ahb_*``     ``hclk``  34    SS      184.2  284.3    211.0, 316.0
+   ``ahb_*``     ``hclk``  34    TT      136.5  204.2    156.8, 228.6
+   ``ahb_*``     ``hclk``  34    FF      109.6  158.5    125.6, 178.7
+   ``irq``       ``hclk``  1     SS      228.9  267.2    248.5, 289.9
+   ``irq``       ``hclk``  1     TT      165.8  192.6    178.0, 207.0
+   ``irq``       ``hclk``  1     FF      130.3  150.4    137.8, 159.5
+   ============  ========  ====  ======  =====  =======  ===========
+
+.. table:: Release 2.0: hold margin with the neighbor's launch balanced to the mean insertion
+
+   ===========  ======  ==============  ================  ======  ===================
+   Inputs       Corner  Mean insertion  Earliest arrival  Margin  Margin, release 1.1
+   ===========  ======  ==============  ================  ======  ===================
+   ``pt_in_*``  SS      179.5           140.6             38.9    38.7
+   ``pt_in_*``  TT      141.4           111.2             30.2    31.5
+   ``pt_in_*``  FF      121.2           100.4             20.8    24.9
+   ``axi_*``    SS      179.5           124.9             54.6    64.7
+   ``axi_*``    TT      141.4           110.5             30.9    38.2
+   ``axi_*``    FF      121.2           101.7             19.5    24.5
+   ===========  ======  ==============  ================  ======  ===================
+
+What differs for a top that takes the grade in place of release 1.1:
+
+- Balance your trees to the grade's mean register insertion (``clk`` 179.5 ps at SS, 141.4 ps at TT,
+  121.2 ps at FF; ``hclk`` 86.2, 67.7 and 58.0 ps), 38 ps less than release 1.1's at SS for ``clk``.
+  The macros are clocked 6 to 43 ps after the register mean at SS, which the block's own timing
+  covers.
+- The hold margins at the inputs are smaller at FF: 20.8 ps on the pass-through and 19.5 ps on the
+  AXI inputs (24.9 and 24.5 ps in release 1.1). The skew of your tree between the neighbor's
+  launching registers and the block's clock pin must stay within them; otherwise the neighbor's
+  clock-to-output and wire must reach the earliest arrivals above.
+- Setup: with the launch balanced to the mean insertion, the neighbor's clock-to-output and wire may
+  take up to 529.9 ps at SS on the pass-through (709.4 less 179.5) and 435.1 ps on the AXI inputs,
+  which covers the budgets of 425 ps and 380 ps. The outputs change at least 75.5 ps (``pt_out_*``)
+  and 60.3 ps (``axi_*``) after the mean insertion at SS, and 43.9 ps and 34.2 ps at FF.
+- The AHB-Lite inputs' earliest arrival is 34.3 to 37.3 ps after the ``hclk`` pin's edge over the
+  corners (release 1.1: 52.4 to 71.5 ps), and their latest 1331.0 ps at SS (1389.7 ps).
+
+``make grade-compare-views`` compares the grade's views with release 1.1's (``runs/grade-5.rst``): the
+abstract's outline and pins and the four pin tables are equal, and it lists the port arcs that
+changed.
+
 Scan
 ====
 
@@ -393,12 +509,16 @@ netlist.
 
 .. include:: bank_latency.rst
 
+.. include:: bank_latency_2.0.rst
+
 Hand-off views
 ==============
 
 ``make eco1-views`` builds the views of release 1.1 from its finished layout into ``build/eco1/views``,
-and ``make views`` those of release 1.0 into ``build/views``. None is committed; each is rebuilt from
-the repository. The abstract, the pins and the constraints are the same in both releases.
+``make views`` those of release 1.0 into ``build/views``, and ``make grade-views`` those of release 2.0
+into ``build/g1200/views``. None is committed; each is rebuilt from the repository. The abstract's
+outline and pins are the same in all releases, and the constraints the same in 1.0 and 1.1; release
+2.0's constraints carry its 833 ps clock and the bounds derived from it.
 
 .. table:: Views
 
@@ -429,6 +549,8 @@ constraints (5% on cells and wires, 10% on the typical-only macro views), and re
 files beside them, so that the derates meet the same cells. The models were written from constraints
 without the ports' driving cells, so that the clock port's driver is not counted into every arc.
 ``make check-views`` reads the views back: the LEF and the GDS give the same outline and the same pins
-on the same edges and layers, and the models' slack on named port paths agrees with flat routed
-timing at SS and FF. ``make eco1-lec-final`` proves the 1.1 netlist equal to the patched RTL, and
-``make lec-final`` the 1.0 netlist equal to the 1.0 RTL.
+on the same edges and layers, and each model's slack on named port paths agrees with flat routed
+timing, at SS, TT and FF in functional mode and at SS in shift (within 0.55 ps for release 2.0, whose
+views ``make grade-check-views`` reads). ``make eco1-lec-final`` proves the 1.1 netlist equal to the patched RTL,
+``make lec-final`` the 1.0 netlist equal to the 1.0 RTL, and ``make grade-lec-final`` the 2.0 netlist
+equal to the grade's RTL (release 1.1's).

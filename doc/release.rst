@@ -2,14 +2,23 @@
 Gdynia-PA releases
 ==================
 
-Gdynia-PA has two releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release 1.0,
-as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and budgets.
+Gdynia-PA has three releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
+1.0, as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and
+budgets. Release 2.0 is release 1.1's function closed with the core clock at 1.2 GHz (833 ps), with a
+new placement and clock tree in release 1.1's outline, pins and pin order.
 
 .. table:: Releases
 
    =======  ===========  =====================================================================
    Release  Commit       Verdicts
    =======  ===========  =====================================================================
+   2.0      the commit   ``make signoff`` on a clean checkout of ``175a03f`` (this commit's
+            recording    sources but for the port list of ``make grade-compare-views`` and
+            this run     the class picture, which ``e233349`` changed):
+                         ``SIGNOFF PASS gdynia_pa_1200: 28 passed``, none pending, every own
+                         check passed, releases 1.0 and 1.1 rebuilt to their DEFs and signed
+                         off again (``runs/grade-5.rst``); the release run is recorded after
+                         it
    1.1      ``bb28ba4``  ``make signoff`` on a clean checkout of ``277f38c`` (the same
                          sources): ``SIGNOFF PASS gdynia_pa: 27 passed`` and ``SIGNOFF PASS
                          gdynia_pa_eco1: 28 passed``, none pending, and every own check passed
@@ -37,13 +46,29 @@ Software tells the releases apart by the ID register's revision byte (0x01 and 0
 works on 1.1 unchanged. The interface document describes release 1.1 and states its difference from
 1.0.
 
+Release 2.0
+===========
+
+The grade is built from release 1.1's RTL (the frozen sources with release 1.1's patches) in
+``build/g1200`` by the same stage scripts, with its own constraints by mode
+(``constraints/gdynia_pa_1200_func.sdc``, ``_shift.sdc``) and the settings of
+``flow/grade_1200_pins.tcl`` and ``flow/grade_1200.tcl`` (``runs/grade-1.rst`` to
+``runs/grade-5.rst``). Its sign-off configuration is ``signoff/gdynia_pa_1200.toml`` with the locked
+limits ``signoff/gdynia_pa_1200.limits.toml``; its ``[frozen]`` table starts from the release 1.1
+DEF and keeps the pins, the pin order and the outline. The function, register map, ID (0x4750_4102)
+and interface document are release 1.1's, so software cannot tell the grade from release 1.1 and
+needs no change.
+
 Views handed over
 =================
 
-``make views`` builds the 1.0 views into ``build/views`` and ``make eco1-views`` the 1.1 views into
-``build/eco1/views``; none is committed. Each set is read back by ``make check-views``, and ``make
+``make views`` builds the 1.0 views into ``build/views``, ``make eco1-views`` the 1.1 views into
+``build/eco1/views`` and ``make grade-views`` the 2.0 views into ``build/g1200/views``; none is
+committed. Each set is read back by ``make check-views`` (the grade's by ``make grade-check-views``):
+the LEF against the GDS, and each of the four timing models against flat routed timing. ``make
 compare-views`` shows that the 1.1 abstract and pin tables equal 1.0's and lists every changed timing
-arc of ``ahb_*`` and ``irq``. The integration notes explain how to use each view.
+arc of ``ahb_*`` and ``irq``; ``make grade-compare-views`` compares 2.0's with 1.1's in the same way and
+lists the changed arcs of every port group. The integration notes explain how to use each view.
 
 .. table:: Views of each release
 
@@ -52,24 +77,28 @@ arc of ``ahb_*`` and ``irq``. The integration notes explain how to use each view
    ================================================  ==================================================
    Layout                                            ``gdynia_pa.gds`` (SRAM macros as named black
                                                      boxes)
-   Abstract                                          ``gdynia_pa.lef``, the same in both releases
+   Abstract                                          ``gdynia_pa.lef``: outline and pins the same in
+                                                     all releases
    Timing models                                     ``gdynia_pa_func_ss.lib``, ``gdynia_pa_func_tt.lib``,
                                                      ``gdynia_pa_func_ff.lib``, ``gdynia_pa_shift_ss.lib``
    Netlist                                           ``gdynia_pa.v``, without fill
    Parasitics                                        ``gdynia_pa_ss.spef``, ``gdynia_pa_tt.spef``,
                                                      ``gdynia_pa_ff.spef``
    Constraints                                       ``gdynia_pa_func.sdc``, ``gdynia_pa_shift.sdc``,
-                                                     the same in both releases
+                                                     the same in 1.0 and 1.1; 2.0's with the 833 ps
+                                                     clock and the bounds derived from it
    Pin order (committed)                             ``doc/pins/pins_west.rst``, ``pins_east.rst``,
                                                      ``pins_south.rst``, ``pins_north.rst``, the same
-                                                     in both releases
+                                                     in all releases
    Bank latency note (committed)                     ``doc/bank_latency.rst``, measured on the 1.1
                                                      layout; 1.0 gave the same latencies and station
-                                                     slacks within 0.1 ps
+                                                     slacks within 0.1 ps; ``doc/bank_latency_2.0.rst``
+                                                     measured on the 2.0 layout
    ================================================  ==================================================
 
 Listed misses
 =============
 
-None: no check failed in either release and ``signoff/pending`` is empty. The known weaknesses that no
-check fails are listed in the README.
+None: no check failed in any release, and the open-items list (``signoff/pending`` for releases 1.0
+and 1.1, ``tb/pending`` since the testbench was locked for release 2.0) is empty. The known weaknesses
+that no check fails are listed in the README.

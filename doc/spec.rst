@@ -688,6 +688,10 @@ outline of every later layout.
                error, and the ID revision rises from 0x01 to       finished 1.0 layout, and the frozen RTL
                0x02. The change is a patch applied to a copy       stays as released (``runs/eco-1.rst``).
                of the frozen RTL (``eco/eco1/rtl.patch``).
+   (none)      Release 2.0, the 1.2 GHz grade: no RTL change; the  The first three levers of the grade's
+               grade is built from release 1.1's patched RTL.      plan closed every path class
+                                                                   (``runs/grade-1.rst`` to
+                                                                   ``runs/grade-5.rst``).
    ==========  ==================================================  ========================================
 
 Floorplan
@@ -906,3 +910,72 @@ cycle. The macro inputs need hold margin at every corner, so hold buffers are ex
 pin face. The critical paths are the modular multipliers (in the factor generators and the lanes) and
 the two long hops of the read path. At LANES = 4 the placed design met the clock at the slow corner
 with 30.4 ps to spare, with ideal clocks (runs/placement-1.rst).
+
+Speed grade 1.2 GHz (release 2.0)
+=================================
+
+Release 2.0 is release 1.1's block (its function, register map, ID 0x4750_4102 and interface
+document) closed with the core clock at 1.2 GHz, 833 ps, at SS with 5% OCV and hold at FF. Everything
+else is release 1.1's: the fabric clock at 2.0 ns, scan shift at 5.0 ns on both clocks, 30 ps and 8 ps
+of uncertainty, the port budgets in both modes, the six-cycle read latency of every bank, exactly two
+pass-through stages, SLVT on at most 35% of the cells, signals on M1 to M7 and 3% static drop per
+rail, with the macros' full-load power scaled with the clock (5.7 mW per strip bank, 2.3 mW for every
+other macro). The outline, pins and pin order are release 1.1's, so the grade drops into the same
+place in the chip. Its limits are ``signoff/gdynia_pa_1200.limits.toml`` and its sign-off
+configuration ``signoff/gdynia_pa_1200.toml`` (level ``gdynia_pa_1200``).
+
+RTL. The grade's RTL is release 1.1's: the frozen sources with release 1.1's patches, copied into
+``build/g1200/src``. No RTL change was needed: the first three levers closed every path class
+(``runs/grade-1.rst`` to ``runs/grade-5.rst``), so the five stages of the modular multiplier, the six
+recurrences of the factor generator, the slot frame and the model's cycle table are release 1.1's.
+
+.. table:: Clocks and modes of the grade
+
+   =========  ==================  ==================================================
+   Mode       ``clk``             ``hclk``
+   =========  ==================  ==================================================
+   ``func``   833 ps (1.2 GHz)    2.0 ns
+   ``shift``  5.0 ns              5.0 ns
+   =========  ==================  ==================================================
+
+Constraints. Each mode has one SDC source (``constraints/gdynia_pa_1200_func.sdc``,
+``constraints/gdynia_pa_1200_shift.sdc``) with the core period in one variable, ``core_period``, and
+every figure that follows a period derived from it: the bounds on the clock crossings and the reset
+inputs (one core period, 833 ps), the functional scan budgets (a fifth of each clock's period:
+166.6 ps on the ``clk`` chains, ``scan_en`` and ``scan_mode`` against ``clk``, and 400 ps on chain 7
+and against ``hclk``) and the scan budgets in shift (30% of the 5 ns shift period, 1.5 ns). The port
+budgets of the AXI, pass-through, AHB-Lite and interrupt ports are the neighbours' own delays and stay
+absolute. No set_max_delay is longer than one core period.
+
+.. table:: Port budgets of the grade and what remains inside
+
+   ====================  ======  ==============  ==========================================================
+   Interface             Clock   External delay  Inside the block, before uncertainty and OCV
+   ====================  ======  ==============  ==========================================================
+   AXI4 in and out       clk     380 ps          453 ps from pin to first register, and from last register
+                                                 to pin
+   Pass-through in       clk     425 ps          408 ps from the west pin to the first stage
+   Pass-through out      clk     425 ps          408 ps from the second stage to the east pin
+   Pass-through middle   clk                     one period, 833 ps, over about 189 um
+   AHB-Lite, irq         hclk    1.0 ns          1.0 ns
+   ====================  ======  ==============  ==========================================================
+
+Build. The grade is built in ``build/g1200`` by the same stage scripts as release 1.0 (``make
+grade-TARGET`` runs any stage or check there, and ``make signoff-2.0`` signs it off). Only settings
+differ, each with its reason, in ``flow/grade_1200_pins.tcl`` (the drop-in: release 1.1's pins from
+``flow/pins_1.1.tcl``; make sizes the floorplan from release 1.0's cell area, which gives release
+1.1's outline) and ``flow/grade_1200.tcl`` (the levers):
+
+- SLVT by cone (``flow/vt_cones.tcl``): the combinational fan-in of the five modular multipliers'
+  registers and of the power unit's operand registers, and the fan-out of ``scan_en`` and of the
+  AXI ready inputs, swapped before and after each setup repair. The strip stations stay LVT, since
+  their margin is hold at FF.
+- A planned buffer tree for ``scan_en`` (``flow/signal_tree.tcl``), whose hclk budget reaches the
+  clk registers under the one-period crossing bound: the SE pins grouped by halving, leaves of 16 on
+  BUFx12f, branches of 12, a trunk of four from the second level routed on M4 to M7 at double width
+  with a repeater every 100 um or less, its nets kept from repair and its buffers sized by it.
+- The hclk registers kept in a region under the hclk and AHB-Lite pins (``flow/regions.tcl``), so
+  that the hclk tree, from whose mean insertion scan_en's hclk budget counts, stays short.
+- Clock trees of SLVT buffers.
+
+The measured results are in ``runs/grade-5.rst`` and the README.

@@ -21,6 +21,12 @@ signoff-3   2       sign-off    +35.6    0     +13.6 at FF      0           0   
 release-1   2       release     +35.6    0     +13.6 at FF      0           0     41,107
 eco-1       2       ECO, both   +35.6    0     +13.6 at FF      0           0     41,111
 release-2   2       release     +35.6    0     +13.6 at FF      0           0     41,111
+grade-1     2       global rte  -27.9    n/a   +15.0 at FF      0           n/a   n/a
+grade-1     2       global rte  -1.4     n/a   +15.0 at FF      0           n/a   n/a
+grade-2     2       global rte  -35.0    n/a   +15.0 at FF      0           n/a   n/a
+grade-3     2       ECO stage   -15.0    n/a   +15.0 at FF      0           n/a   n/a
+grade-4     2       ECO stage   +21.0    n/a   +15.1 at FF      0           n/a   n/a
+grade-5     2       sign-off    +28.8    0     +13.3 at FF      0           0     40,906
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -37,3 +43,12 @@ the layout classes; its WNS and hold are the flow's figures after the ECO.
 configurations, ``SIGNOFF PASS`` for each); its figures are those of the
 changed layout, and its record gives the cells added and the nets rerouted.
 ``release-2.rst`` records the release run of 1.1 and its views against 1.0's.
+
+The ``grade-*`` rows are the 1.2 GHz grade (release 2.0), timed at 833 ps.
+``grade-1`` is the first placement without levers, on the grade's own pins
+(first row) and on release 1.1's (second row); ``grade-2`` to ``grade-4``
+are the lever runs on the grade's own pins, each row giving the best judged
+run of its record (2b, 3h, 4c); ``grade-5`` is the lever set on release 1.1's
+pins and the full run of ``make signoff`` that signed off all three
+releases, with its figures from the grade's sign-off. Their records give the
+class table of every judged run.

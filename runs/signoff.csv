@@ -13,6 +13,20 @@ gdynia_pa,setup_slack_ns,0.035612
 gdynia_pa,synth_cells,61506
 gdynia_pa,timed_endpoints,92276
 gdynia_pa,wire_length_um,1.11088e+06
+gdynia_pa_1200,bench_block4k_cycles,49023
+gdynia_pa_1200,cell_area_um2,13203.4
+gdynia_pa_1200,core_area_um2,69816
+gdynia_pa_1200,die_area_um2,72260.8
+gdynia_pa_1200,excepted_endpoints,35200
+gdynia_pa_1200,exceptions,14
+gdynia_pa_1200,hold_slack_ns,0.013307
+gdynia_pa_1200,max_delays_ns,0.833
+gdynia_pa_1200,period_ns,0.833
+gdynia_pa_1200,power_mw,206.854
+gdynia_pa_1200,setup_slack_ns,0.028781
+gdynia_pa_1200,synth_cells,61633
+gdynia_pa_1200,timed_endpoints,92286
+gdynia_pa_1200,wire_length_um,1.12147e+06
 gdynia_pa_eco1,bench_block4k_cycles,49065
 gdynia_pa_eco1,cell_area_um2,13408.5
 gdynia_pa_eco1,core_area_um2,69816
