@@ -4,8 +4,8 @@ Bank read latency, release 2.0
 Written by ``make grade-bank-latency-note`` (``make bank-latency-note`` in the grade's make) in the full
 run of ``runs/grade-5.rst``; only this heading was renamed. Against release 1.1 (``doc/bank_latency.rst``)
 every latency is the same, six cycles; the stations' setup slack at SS is about 110 ps less, as the
-shorter period gives (worst +274.7 ps against +389.1 ps), and their hold at FF is the same within
-about 0.5 ps (worst +16.2 ps against +16.6 ps).
+shorter period gives (worst +274.7 ps against +389.1 ps), and the worst hold at FF is about the
+same (+16.2 ps against +16.6 ps), while single stations' hold moved with the new placement.
 
 A latency counts the cycles from a read's request register to the word in the lane's operand register
 or the stream read register. The figures below come from commit 175a03f-dirty

@@ -12,13 +12,15 @@ new placement and clock tree in release 1.1's outline, pins and pin order.
    =======  ===========  =====================================================================
    Release  Commit       Verdicts
    =======  ===========  =====================================================================
-   2.0      the commit   ``make signoff`` on a clean checkout of ``175a03f`` (this commit's
-            recording    sources but for the port list of ``make grade-compare-views`` and
-            this run     the class picture, which ``e233349`` changed):
+   2.0      ``465382c``  ``make signoff`` on a clean checkout of ``175a03f`` (the sources of
+                         ``465382c`` but for the port list of ``make grade-compare-views``
+                         and the class picture, which ``e233349`` changed):
                          ``SIGNOFF PASS gdynia_pa_1200: 28 passed``, none pending, every own
                          check passed, releases 1.0 and 1.1 rebuilt to their DEFs and signed
-                         off again (``runs/grade-5.rst``); the release run is recorded after
-                         it
+                         off again (``runs/grade-5.rst``); the sign-off command's release run
+                         on ``465382c``: ``SIGNOFF PASS gdynia_pa_1200: 30 passed; not
+                         applicable: antenna, rebuilt, levels, faults``
+                         (``runs/release-3.rst``)
    1.1      ``bb28ba4``  ``make signoff`` on a clean checkout of ``277f38c`` (the same
                          sources): ``SIGNOFF PASS gdynia_pa: 27 passed`` and ``SIGNOFF PASS
                          gdynia_pa_eco1: 28 passed``, none pending, and every own check passed

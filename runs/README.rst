@@ -27,6 +27,7 @@ grade-2     2       global rte  -35.0    n/a   +15.0 at FF      0           n/a 
 grade-3     2       ECO stage   -15.0    n/a   +15.0 at FF      0           n/a   n/a
 grade-4     2       ECO stage   +21.0    n/a   +15.1 at FF      0           n/a   n/a
 grade-5     2       sign-off    +28.8    0     +13.3 at FF      0           0     40,906
+release-3   2       release     +28.8    0     +13.3 at FF      0           0     40,906
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -50,5 +51,6 @@ The ``grade-*`` rows are the 1.2 GHz grade (release 2.0), timed at 833 ps.
 are the lever runs on the grade's own pins, each row giving the best judged
 run of its record (2b, 3h, 4c); ``grade-5`` is the lever set on release 1.1's
 pins and the full run of ``make signoff`` that signed off all three
-releases, with its figures from the grade's sign-off. Their records give the
+releases, with its figures from the grade's sign-off; ``release-3.rst``
+records the release run of 2.0. Their records give the
 class table of every judged run.
