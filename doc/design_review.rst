@@ -200,7 +200,7 @@ Review of the grade's plan
 
 The plan's section on the 1.2 GHz grade (release 2.0) and release 1.1's results were reviewed before
 the grade was built; findings SG-1 to SG-5 are the review's, with their fixes. Findings G-1 and G-2 are
-from the review of release 1.1 and are taken up by the grade's job.
+from the review of release 1.1 and are taken up with the grade.
 
 .. list-table::
    :header-rows: 1

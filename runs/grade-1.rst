@@ -86,12 +86,13 @@ Reading the reports
 Plan by class
 -------------
 
-The plan below is the one that the runs of ``grade-2`` to ``grade-4`` followed after A. It was
-taken from A's reports before those runs, but this record was written after them, not before the
-next run as the job asked; B's figures came later and did not change it.
-The levers are taken in the plan's order; each judged run is recorded in ``runs/grade-2.rst`` to
-``runs/grade-4.rst`` with its class table, and ``runs/grade-5.rst`` holds the lever set on B's
-floorplan and its sign-off.
+The plan below is the one that the runs of ``grade-2`` to ``grade-4`` followed after A. Items 1, 2
+(the planned tree) and 4 were taken from A's reports before those runs; the hclk region of item 2 and
+the faster clock buffers of item 3 were added during ``grade-3`` and ``grade-4``, when their reports
+showed the hclk tree's insertion as the origin of scan_en's budget. This record was written after
+those runs, not before the next run; B's figures came later and did not change the plan. Each judged
+run is recorded in ``runs/grade-2.rst`` to ``runs/grade-4.rst`` with its class table, and
+``runs/grade-5.rst`` holds the lever set on B's floorplan and its sign-off.
 
 1. SLVT by cone (lever 1). The fan-in cones of the five multipliers' registers (two lanes, two
    factor generators, the power unit), the fan-out cone of ``scan_en`` (its buffer tree) and the
@@ -99,12 +100,14 @@ floorplan and its sign-off.
    (``flow/vt_cones.tcl``, setting ``vt_cones``). The strip stations stay LVT for their hold. The
    share is reported by unit (``make vt-by-unit``) and must stay under 35%.
 2. Placement (lever 2). ``scan_en`` gets a planned tree of a few stages in place of the repair's
-   chains (``flow/signal_tree.tcl``, setting ``signal_trees``), and the hclk registers, if their
-   insertion still binds, a region beside their pin (``flow/regions.tcl``).
-3. The clock tree (lever 3), if a class still misses: skew, or faster clock buffers where the hclk
-   insertion sets the scan_en budget.
-4. RTL (section 3 of the job) only for a class that the first three cannot close; none is planned.
+   chains (``flow/signal_tree.tcl``, setting ``signal_trees``); added later, the hclk registers get a
+   region beside their pin (``flow/regions.tcl``), since scan_en's hclk budget counts from their
+   tree's mean insertion.
+3. The clock tree (lever 3), if a class still misses: skew; added later, SLVT clock buffers, which
+   shorten the hclk tree.
+4. RTL only for a class that the first three cannot close, first by rebalancing the five stages of
+   the modular multiplier; none is planned.
 
-The goals of this job are the locked limits' (``bench_block4k_cycles`` at most 64,000,
+The grade's goals are the locked limits' (``bench_block4k_cycles`` at most 64,000,
 ``die_area_um2`` at most 72,261) and the targets of release 1.1 at the grade's clock; no goal of the
 project's own is added, so none is set after a run.
