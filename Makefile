@@ -45,12 +45,16 @@ SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
 
 $(SYNTH_DIR)/inputs.md5: FORCE
-	$(call stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_VERSION))
+	$(call stamp,$(RTL_SOURCES) $(FUNC_SDC) tools/synth.tcl,$(SLOW_LIBS) $(MACRO_LIBS) $(DONT_USE) $(SYNTH_VERSION)$(if $(SYNTH_DONT_TOUCH), $(SYNTH_DONT_TOUCH)))
+
+# Cells instantiated by name that synthesis must keep (release 2.1's
+# revision cells); release 1.0 names none
+SYNTH_DONT_TOUCH ?=
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 	rm -rf $(SYNTH_DIR)/stages
 	SYNTH_TOP=$(TOP) SYNTH_NETLIST=$@ SYNTH_REPORTS=$(SYNTH_DIR)/reports SYNTH_STAGES=$(SYNTH_DIR)/stages \
-	SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(RTL_SOURCES)" \
+	SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_DONT_TOUCH="$(SYNTH_DONT_TOUCH)" \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(RUN) $(SYNTH) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log || true
@@ -77,7 +81,7 @@ cells-by-unit: $(SYNTH_DIR)/inputs.md5
 FLOW_SETTINGS ?=
 FLOW_INPUTS ?=
 FLOW_ENV = FLOW_TOP=$(TOP) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOW_SETTINGS="$(FLOW_SETTINGS)"
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/vt_cones.tcl flow/signal_tree.tcl flow/regions.tcl scripts/report_classes.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOW_INPUTS)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/vt_cones.tcl flow/signal_tree.tcl flow/regions.tcl flow/spare_field.tcl scripts/report_classes.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOW_INPUTS)
 FLOOR_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
@@ -189,3 +193,4 @@ include flow/backend.mk
 include scripts/checks.mk
 include eco/eco1.mk
 include flow/grade.mk
+include flow/spares.mk

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/regions.tcl
+source [file dirname [info script]]/spare_field.tcl
 read_checkpoint $::env(FLOW_INPUT)
 
 # Keep the registers of the named clocks in their regions
@@ -12,6 +13,10 @@ set_routing_layers -signal $signal_layer_min-$signal_layer_max -clock $clock_lay
 
 # Place
 global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+
+# Place the revision cells and make the spare field
+place_revision_pairs
+make_spare_field
 
 # Save the placement
 write_db $::env(FLOW_OUTPUT)

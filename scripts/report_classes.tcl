@@ -79,6 +79,40 @@ proc class_worst {kind patterns delay corner} {
     return $worst
 }
 
+# Whether a path's start or end falls in a class, by the names of its pins
+proc class_member {kind patterns start end} {
+    set end_cell [file dirname $end]
+    foreach pattern $patterns {
+        switch -- $kind {
+            to_cells { if {$end_cell ne "." && [string match $pattern $end_cell]} { return 1 } }
+            from_ports { if {[string match $pattern $start]} { return 1 } }
+            to_ports { if {[string match $pattern $end]} { return 1 } }
+            ports { if {[string match $pattern $start] || [string match $pattern $end]} { return 1 } }
+        }
+    }
+    return 0
+}
+
+# The worst setup path that no class holds, as class_worst gives it
+# The worst endpoints are read in order of slack, so the first path that
+# falls in no class is the worst of the rest.
+proc class_outside_worst {corner} {
+    global path_classes
+    set scene [expr {$corner eq "" ? {} : [list -scenes $corner]}]
+    foreach path [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack {*}$scene] {
+        set start [get_full_name [get_property $path startpoint]]
+        set end [get_full_name [get_property $path endpoint]]
+        set held 0
+        foreach entry $path_classes {
+            lassign $entry name kind patterns checks
+            if {$kind eq "all"} continue
+            if {[class_member $kind $patterns $start $end]} { set held 1; break }
+        }
+        if {!$held} { return [list [get_property $path slack] $start $end {}] }
+    }
+    return {}
+}
+
 # Write the table of classes to a file and the log, and the cells of each
 # class's worst setup path to FILE with the extension .cells
 # A corner "" reads the session's only corner; hold_corner "none" leaves hold
@@ -111,6 +145,13 @@ proc report_classes {file setup_corner hold_corner} {
             }
             lappend lines [format "%-22s %-5s %+9.1f  %s -> %s (%s)" $name $check $slack $start $end [expr {$corner eq "" ? "slow" : $corner}]]
         }
+    }
+    set worst [class_outside_worst $setup_corner]
+    if {[llength $worst]} {
+        lassign $worst slack start end
+        lappend lines [format "%-22s %-5s %+9.1f  %s -> %s (%s)" outside_classes setup $slack $start $end [expr {$setup_corner eq "" ? "slow" : $setup_corner}]]
+    } else {
+        lappend lines [format "%-22s %-5s %9s  %s" outside_classes setup "none" "every path read falls in a class"]
     }
     set channel [open $file w]
     puts $channel [format "%-22s %-5s %9s  %s" class check "slack ps" "worst path (corner)"]
