@@ -28,6 +28,16 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Keep cells that are instantiated by name, such as the revision cells
+if {[info exists ::env(SYNTH_DONT_TOUCH)] && $::env(SYNTH_DONT_TOUCH) ne ""} {
+    set kept [get_cells $::env(SYNTH_DONT_TOUCH)]
+    if {[llength $kept] == 0} {
+        error "synthesis: no cell matches $::env(SYNTH_DONT_TOUCH)"
+    }
+    puts "synthesis: keeping [llength $kept] cells of $::env(SYNTH_DONT_TOUCH)"
+    set_dont_touch $kept
+}
+
 # Keep unit borders for the report by unit only
 if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
     set_keep_hierarchy $::env(SYNTH_KEEP)

@@ -27,3 +27,4 @@ SIM_FILE_LIST = -f
 
 # Equivalence
 LEC = tools/lec.sh
+LEC_RTL = tools/lec_rtl.sh
