@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade units picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade ci-spares units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -184,6 +184,8 @@ ci-lec: lec
 ci-eco1: eco1-function
 
 ci-grade: grade-function
+
+ci-spares: grade-src spares-function spares-lec-rtl
 
 ci:
 	scripts/ci.sh

@@ -119,15 +119,17 @@ layout-picture: $(FINAL_ODB)
 	@ls -l $(LAYOUT_PNG)
 
 # Full sign-off from a clean checkout
-# Release 1.0, release 1.1 (the change on 1.0's finished layout) and release
-# 2.0 (the 1.2 GHz grade, whose frozen check reads 1.1's layout and whose
-# views are compared with 1.1's). For each, every stage is rebuilt on a
+# Release 1.0, release 1.1 (the change on 1.0's finished layout), release 2.0
+# (the 1.2 GHz grade, whose frozen check reads 1.1's layout and whose views
+# are compared with 1.1's) and release 2.1 (the grade with the spare field,
+# checked against 2.0 in the same way). For each, every stage is rebuilt on a
 # content change, then the sign-off command runs in full and the project's
 # own checks after it. The 1.0 and 1.1 layouts and views are built first;
-# then releases 1.0 and 1.1 (on CPUS, logged in signoff_releases.log) and the
-# grade (on SIGNOFF_GRADE_CPUS, logged in signoff_grade.log) are signed off
-# side by side, each at THREADS threads. Each records its status, so that all
-# of them run, and the target fails if any of them failed.
+# then releases 1.0 and 1.1 (on CPUS, logged in signoff_releases.log) and
+# releases 2.0 and 2.1 (on SIGNOFF_GRADE_CPUS, logged in signoff_grade.log)
+# are signed off in two lines side by side, each at THREADS threads, so that
+# no more than two sign-off runs share the memory. Each records its status,
+# so that all of them run, and the target fails if any of them failed.
 SIGNOFF_GRADE_CPUS ?= 8-14
 # Flags of the sign-off command for each side; two runs with --record at once
 # would both rewrite runs/signoff.csv, so give --record to one side only
@@ -139,10 +141,11 @@ signoff:
 	@{ for target in signoff-1.0 signoff-1.1; do \
 	     $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
 	   done; } > $(BUILD)/signoff_releases.log 2>&1 & \
-	$(MAKE) --no-print-directory signoff-2.0 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" > $(BUILD)/signoff_grade.log 2>&1 \
-	  || { echo "signoff: signoff-2.0 failed"; echo signoff-2.0 >> $(BUILD)/signoff.failed; }; \
+	{ for target in signoff-2.0 signoff-2.1; do \
+	     $(MAKE) --no-print-directory $$target CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
+	   done; } > $(BUILD)/signoff_grade.log 2>&1; \
 	wait; \
-	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log; \
+	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log $(BUILD)/spares/signoff_full.log; \
 	if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(cat $(BUILD)/signoff.failed | tr '\n' ' ')"; exit 1; fi
 
 SIGNOFF_JOBS ?= 8

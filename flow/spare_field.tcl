@@ -131,13 +131,13 @@ proc spare_cluster {name x y clock flops} {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} { error "spare field: no cell $master_name" }
         for {set index 0} {$index < [dict get $spare_field count $kind]} {incr index} {
-            lappend cells [odb::dbInst_create $block $master ${name}_${kind}$index]
+            lappend cells [odb::dbInst_create $block $master ${name}_${kind}_$index]
         }
     }
     set gates $cells
     set flop_insts {}
     for {set index 0} {$index < $flops} {incr index} {
-        set inst [odb::dbInst_create $block $flop_master ${name}_flop$index]
+        set inst [odb::dbInst_create $block $flop_master ${name}_flop_$index]
         [$inst findITerm CLK] connect $clock_net
         [$inst findITerm SE] connect $scan_net
         lappend flop_insts $inst
@@ -157,8 +157,8 @@ proc spare_cluster {name x y clock flops} {
     set fanout [dict get $spare_field tie_fanout]
     set ties 0
     for {set start 0} {$start < [llength $pins]} {incr start $fanout} {
-        set tie [odb::dbInst_create $block $tie_master ${name}_tie$ties]
-        set net [odb::dbNet_create $block ${name}_tie$ties]
+        set tie [odb::dbInst_create $block $tie_master ${name}_tie_$ties]
+        set net [odb::dbNet_create $block ${name}_low_$ties]
         [$tie findITerm L] connect $net
         foreach iterm [lrange $pins $start [expr {$start + $fanout - 1}]] {
             $iterm connect $net

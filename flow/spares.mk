@@ -42,13 +42,40 @@ $(SPARES_SRC)/design.json: $(SPARES_DIR)/src.md5
 	done
 	python3 scripts/grade_design.py --design $(SPARES_SRC)/design.json --src $(SPARES_SRC) \
 	  --clock clk --period $(GRADE_PERIOD_NS) --sdc $(GRADE_FUNC_SDC)
-	{ sed -E 's#^(rtl|tb)/#$(SPARES_SRC)/\1/#' $(SPARES_SRC)/tb/files.f; for model in $(SPARES_MODELS); do echo $$model; done; } > $(SPARES_SRC)/files.f
+	{ sed -E -e 's#^(rtl|tb)/#$(SPARES_SRC)/\1/#' -e 's#^($(SPARES_SRC)/rtl/gpa_pkg.sv)$$#\1\n$(SPARES_SRC)/$(SPARES_NEW_RTL)#' $(SPARES_SRC)/tb/files.f; \
+	  for model in $(SPARES_MODELS); do echo $$model; done; } > $(SPARES_SRC)/files.f
 
 spares-src: $(SPARES_SRC)/design.json
+
+# Function checks of release 2.1's configuration, as CI runs them: the
+# locked files, the design description and the locked bench
+.PHONY: spares-function spares-compare-views signoff-2.1
+spares-function: $(SPARES_SRC)/design.json
+	signoff run $(SPARES_CONFIG) -D build=$(BUILD) --only lock,design,bench -j $(THREADS) --out $(SPARES_DIR)/signoff/function
+
+# Views of release 2.1 against release 2.0's, with the arcs of every port group
+spares-compare-views:
+	$(MAKE) --no-print-directory compare-views COMPARE_OLD=$(GRADE_DIR)/views COMPARE_NEW=$(SPARES_DIR)/views \
+	  COMPARE_DEF=$(SPARES_DIR)/finish/$(TOP).def COMPARE_DIR=$(SPARES_DIR)/compare COMPARE_LABELS="2.0 2.1" \
+	  COMPARE_PORTS="axi_* pt_* ahb_* irq scan_*"
+
+# Sign-off of release 2.1: the sign-off command, the own checks with those
+# of the spare field and the revision cells, and the views against release
+# 2.0's, whose DEF the frozen check also reads
+signoff-2.1: $(SPARES_SRC)/design.json
+	@failed=0; \
+	$(MAKE) --no-print-directory $(SPARES_VARS) signoff-layout || { echo "signoff: release 2.1's sign-off failed"; failed=1; }; \
+	$(MAKE) --no-print-directory spares-compare-views || { echo "signoff: spares-compare-views failed"; failed=1; }; \
+	exit $$failed
 
 # Any stage or check of release 2.1: make spares-TARGET runs TARGET in its make
 spares-%: $(SPARES_SRC)/design.json FORCE
 	$(MAKE) --no-print-directory $(SPARES_VARS) $*
+
+else
+
+# Release 2.1's own checks after the others of each layout
+OWN_SIGNOFF_CHECKS += check-revision check-spares spare-list
 
 endif
 

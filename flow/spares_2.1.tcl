@@ -6,11 +6,12 @@
 # Spare field, made after global placement (flow/spare_field.tcl)
 # The grid's columns fall in the middle of the outer bank channels (x 47.9
 # and 332.2 um, eight pitches apart) and one row runs along the middle of
-# the bank gap (y 94.9 um); pitches of 35.54 um across and 40.6 um up leave
-# every spot of a grid cell within 27.0 um of a point. Points are dropped inside the macros
-# grown by 3 um (the 2 um halo and the cluster's own width), and added where
-# a spot of the standard-cell area is farther than 27 um from every cluster,
-# which leaves 3 um for the legalizer's moves under the 30 um reach. The
+# the bank gap (y 94.9 um); pitches of 35.54 um across and 36.6 um up leave
+# every spot of a grid cell within 25.5 um of a point. Points are dropped
+# inside the macros grown by 3 um (the 2 um halo and the cluster's own
+# width), and added where a spot of the standard-cell area is farther than
+# 26 um from every cluster, which leaves 4 um for the legalizer's moves under
+# the 30 um reach (3 um left the farthest cell at 29.5 um, runs/spares-2.rst). The
 # fabric clock's register region gets three fixed clusters with two hclk
 # flops each; grid points inside it are dropped.
 # The mix carries release 1.1's change (39 gates mapped onto these kinds are
@@ -18,11 +19,11 @@
 # lie within 60 um of the fabric clock's reset synchronizer. Inputs are tied
 # in groups of 24, the flow's fanout bound.
 set spare_field {
-    pitch {35.54 40.6}
+    pitch {35.54 36.6}
     origin {47.9 94.9}
     macro_margin 3.0
     halo 2.0
-    cover 27.0
+    cover 26.0
     sample_step 2.0
     fixed_box {98 146 142 188}
     fixed {{106.0 160.0} {120.0 178.0} {134.0 160.0}}

@@ -2,8 +2,8 @@
 # Registers and macros carry their unit in their names; the combinational
 # cells of a flat netlist do not, so each is given the unit of the first
 # register, macro or port that its output reaches, following its first load.
-# The planned scan_en tree and the clock trees are counted as units of their
-# own. Taps, fill and decap are left out, as the Vt mix check does.
+# The planned scan_en tree, the clock trees and the spare field are counted
+# as units of their own. Taps, fill and decap are left out, as the Vt mix check does.
 
 source [file dirname [info script]]/../flow/load.tcl
 
@@ -24,6 +24,7 @@ proc unit_of_name {name} {
     set name [string map {\\ ""} $name]
     if {[string match clkbuf* $name] || [string match clknet* $name]} { return "clock trees" }
     if {[string match scan_en_tree* $name]} { return "scan_en tree" }
+    if {[string match spare_* $name]} { return "spares" }
     if {![regexp {^([A-Za-z0-9_]+)(\[[0-9]+\])?\.} $name -> base index]} { return "" }
     if {$base eq "g_lane"} { return "lanes" }
     if {$base in {u_core_reset u_fabric_reset}} { return "reset synchronizers" }
@@ -40,7 +41,7 @@ proc unit_of {inst} {
         set name [$inst getName]
         if {[dict exists $memo $name]} { set unit [dict get $memo $name]; break }
         set named [unit_of_name $name]
-        if {$named ne "" && ([[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $named in {"clock trees" "scan_en tree"})} {
+        if {$named ne "" && ([[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || $named in {"clock trees" "scan_en tree" "spares"})} {
             set unit $named
             break
         }
