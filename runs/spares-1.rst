@@ -8,7 +8,9 @@ register file) is the load that the field is sized for. This record was written 
 judged run of release 2.1. The field's figures below come from the stage helper
 (``flow/spare_field.tcl`` with ``flow/spares_2.1.tcl``) run on release 2.0's global placement
 (``build/g1200/place/4_global_place.odb`` of the full run of ``175a03f``), which has the same
-floorplan, macros and pins.
+floorplan, macros and pins. After the first run the grid's row pitch became 36.6 um and the cover
+distance 26 um, for more room under the reach (``runs/spares-2.rst``); the tables below are the plan
+as it stood before that run.
 
 Grid and clusters
 -----------------
