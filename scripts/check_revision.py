@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
 parser.add_argument("--table", required=True, help="interface document with the ID fields table")
 parser.add_argument("--scope", default="u_regs.u_revision.", help="instance path of the revision cells")
+parser.add_argument("--pair-gap", type=float, default=0.216, help="largest x offset of a pair's cells in um (4 sites)")
 args = parser.parse_args()
 
 
@@ -57,6 +58,8 @@ print(f"revision: the ID fields table gives REVISION bits {high}:{low} = 0x{expe
 
 # Find the tie cells of the revision pairs and the nets on their outputs
 cells = {}
+places = {}
+units = None
 loads = {}
 section = None
 in_net = False
@@ -73,6 +76,8 @@ with channel:
         if not words:
             continue
         if section is None:
+            if words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
+                units = int(words[3])
             if words[0] in ("COMPONENTS", "NETS"):
                 section = words[0]
             continue
@@ -85,6 +90,9 @@ with channel:
                 master = words[2]
                 if name.startswith(args.scope) and master.startswith(("TIEHI", "TIELO")):
                     cells[name] = master
+                    placed = re.search(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)", line)
+                    if placed:
+                        places[name] = (placed.group(1), int(placed.group(2)), int(placed.group(3)))
             continue
 
         # Collect the pins of a net up to its first property; its wiring follows
@@ -142,11 +150,22 @@ for bit in range(low, high + 1):
         state = "both" if driving else "neither"
         failures.append(f"bit {bit}: {state} of {pair['high']} and {pair['low']} drive loads")
         continue
+    # Check that the pair stands side by side in one row, fixed
+    place_high = places.get(pair["high"])
+    place_low = places.get(pair["low"])
+    if not place_high or not place_low or units is None:
+        failures.append(f"bit {bit}: no placement of {pair['high']} or {pair['low']} in the DEF")
+        continue
+    gap = abs(place_high[1] - place_low[1]) / units
+    if place_high[0] != "FIXED" or place_low[0] != "FIXED" or place_high[2] != place_low[2] or gap > args.pair_gap:
+        failures.append(f"bit {bit}: the pair is not side by side and fixed ({place_high}, {place_low})")
+        continue
     kind, nets = next(iter(driving.items()))
     value = 1 if kind == "high" else 0
     wired |= value << (bit - low)
     net, others = nets[0]
-    print(f"revision: bit {bit} = {value}, {pair[kind]} drives net {net} with {len(others)} loads ({others[0]})")
+    print(f"revision: bit {bit} = {value}, {pair[kind]} drives net {net} with {len(others)} loads ({others[0]}), "
+          f"pair fixed at {place_high[1] / units:.3f} {place_high[2] / units:.3f} um")
 
 extra = sorted(bit for bit in pairs if bit < low or bit > high)
 if extra:
