@@ -38,12 +38,24 @@ $(eval $(call backend_stage,7_cts,flow/cts.tcl,$(PLACED),$(CTS_ODB)))
 $(eval $(call backend_stage,8_global_route,flow/route_global.tcl,$(CTS_ODB),$(GLOBAL_ROUTE_ODB)))
 $(eval $(call backend_stage,9_detail_route,flow/route_detail.tcl,$(GLOBAL_ROUTE_ODB),$(DETAIL_ROUTE_ODB)))
 $(eval $(call backend_stage,10_eco,flow/eco.tcl,$(DETAIL_ROUTE_ODB),$(ECO_ODB)))
-$(eval $(call backend_stage,11_finish,flow/finish.tcl,$(ECO_ODB),$(FINAL_ODB)))
+
+# A second round of the ECO stage, on the first round's extracted wires
+# Release 2.1 asks for it (ECO_ROUNDS=2): the first round's rerouting can
+# lengthen a net that it touched, and only the extraction that follows shows
+# the slew or hold that this costs. Releases 1.0 to 2.0 run one round.
+ECO_ROUNDS ?= 1
+ifeq ($(ECO_ROUNDS),2)
+LAST_ECO_ODB := $(ECO_DIR)/10_eco_2.odb
+$(eval $(call backend_stage,10_eco_2,flow/eco.tcl,$(ECO_ODB),$(LAST_ECO_ODB)))
+else
+LAST_ECO_ODB := $(ECO_ODB)
+endif
+$(eval $(call backend_stage,11_finish,flow/finish.tcl,$(LAST_ECO_ODB),$(FINAL_ODB)))
 
 cts: $(CTS_ODB)
 global-route: $(GLOBAL_ROUTE_ODB)
 route: $(DETAIL_ROUTE_ODB)
-eco: $(ECO_ODB)
+eco: $(LAST_ECO_ODB)
 finish: $(FINAL_ODB)
 
 # Clock tree figures on any saved stage

@@ -20,10 +20,15 @@ SPARES_CONFIG := signoff/$(TOP)_spares.toml
 # The revision cells are instantiated by name and kept through synthesis
 SPARES_DONT_TOUCH := u_regs.u_revision.*
 
+# Two rounds of the ECO stage: the first round's rerouting lengthened a
+# 190 um net to a strip bank's input by a quarter (34.4 to 44.0 fF), which
+# broke the pin's slew limit of 320 ps (runs/spares-3.rst)
+SPARES_ECO_ROUNDS := 2
+
 SPARES_VARS = GRADE=1200 SPARES=2.1 BUILD=$(SPARES_DIR) RTL_SOURCES="$(SPARES_RTL)" \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) CHECKS_SDCS="$(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)" \
   SIGNOFF_CONFIG=$(SPARES_CONFIG) SIGNOFF_BUILD=$(BUILD) FLOW_SETTINGS="$(SPARES_SETTINGS)" FLOW_INPUTS="$(GRADE_INPUTS)" \
-  FLOORPLAN_CELL_AREA=$(GRADE_CELL_AREA) SYNTH_DONT_TOUCH="$(SPARES_DONT_TOUCH)" \
+  FLOORPLAN_CELL_AREA=$(GRADE_CELL_AREA) SYNTH_DONT_TOUCH="$(SPARES_DONT_TOUCH)" ECO_ROUNDS=$(SPARES_ECO_ROUNDS) \
   CHECKS_CELL_MODELS="$(wildcard tb/models/*.sv) $(SPARES_MODELS)"
 
 # Release 2.0's sources with the revision cells

@@ -39,6 +39,9 @@ $(SPARE_LIST): $(FINAL_ODB) scripts/spare_list.tcl
 
 spare-list: $(SPARE_LIST)
 
+# Hand the list over with the views
+views: $(SPARE_LIST)
+
 # Picture of the field on the finished DEF
 # The register region and the reach come from the settings, read by tclsh.
 SPARES_PICTURE ?= doc/spares_2.1.png
