@@ -246,3 +246,55 @@ from the review of release 1.1 and are taken up with the grade.
      - The TT and shift timing models were never compared with flat timing.
      - ``make check-views`` compares all four models, SS, TT, FF and shift at SS, with flat timing on every release.
      - ``make check-views`` in each full run (release 1.1's views: TT within 0.49 ps, shift within 0.54 ps; the grade's in ``runs/grade-5.rst``)
+
+ECO readiness (release 2.1)
+===========================
+
+The plan's ECO readiness of the grade was reviewed across ordinary operation, limits and mode
+changes and the budgets, with release 2.2's change (the sticky LOCK of the output base) as the load
+on the spare field. G-3 to G-5 come from the review of release 2.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - ER-1
+     - high
+     - Only grid clusters inside the fabric clock's register region (44 x 42 um) were to get ``hclk`` flops, and a grid with the 30 um reach puts 0 to 2 points there; with fewer than two, a change of release 1.1's size has no ``hclk`` flops to take, and release 2.2's LOCK would need a new cell.
+     - Three fixed clusters in the region, each with two ``hclk`` flops; the sizing rule asks for at least four ``hclk`` flops within 60 um of the register file.
+     - The field's own check (``make spares-check-spares``: counts by domain, ``hclk`` flops within 60 um of the register file), seen to fail on a copy of the layout without the fixed clusters (``runs/spares-3.rst``), and in the full run (``runs/spares-4.rst``); release 2.2's frozen ``base_layers`` in the job that follows
+   * - ER-2
+     - medium
+     - Spare flops left off the chains fail the placed-design check and the scan shift simulation, which count every scan flop; stitched with the scan enable tied low, each chain would shift constants from its spare onward.
+     - Spare flops are stitched into their clock's chains with their scan enable on the ``scan_en`` tree and their data input tied low.
+     - ``make check-floorplan`` (every scan flop on a chain), ``make check-scan-shift`` on all eight chains and the field's own check (each spare flop on its domain's tree, on ``scan_en`` and on its chain) on release 2.1 (``runs/spares-3.rst``, ``runs/spares-4.rst``); release 2.2 in the job that follows
+   * - ER-3
+     - medium
+     - A LOCK set by CTRL bit 1 is refused while BUSY, in CORE_RESET or with an illegal configuration, which holds after ``hresetn``, so boot code could not set it.
+     - LOCK is a register of its own at the unmapped offset 0x01C, accepted in every state; an OUT_LO or OUT_HI write that meets the LOCK write's data phase is judged on the new LOCK.
+     - Release 2.2's testbench, in the job that follows; release 2.1 holds no LOCK
+   * - ER-4
+     - low
+     - The cluster mix named a 2:1 mux, which the kit's 7.5-track library does not have.
+     - AO22 with the cluster's inverter on the select; release 1.1's gate kinds are mapped onto the kinds that exist.
+     - The mapping table in ``runs/spares-1.rst`` (63 spare gates for the 39 of release 1.1)
+   * - G-3
+     - low
+     - The finished grade's worst path (``u_link.cycle_count``, about +20 ps after its ECO stage) is in none of the class rows, so the class table did not show what binds.
+     - Every stage's class table has a row for the worst setup path outside the classes, by name.
+     - ``scripts/report_classes.tcl`` in every stage; the tables of ``runs/spares-2.rst`` to ``runs/spares-4.rst``
+   * - G-4
+     - low
+     - The grade's plan record was written after its lever runs, and their settings were not committed one by one.
+     - This job's plan (``runs/spares-1.rst``) was committed with its settings before the first run; each later run's settings were committed before its record.
+     - The history of ``flow/spares_2.1.tcl`` and ``runs/spares-*.rst``
+   * - G-5
+     - low
+     - In ``func`` mode the ``hclk``-referenced arrival of ``scan_en`` is judged at the ``clk`` registers under the one-period crossing bound, and that cross term, not the ``clk`` budget, needed the SLVT tree.
+     - No constraint changes in release 2.1. The specification says what the cross term stands for, and the README keeps it among the weaknesses.
+     - The specification's section "Speed grade 1.2 GHz (release 2.0)"; the ``scan_en`` class row of every judged run of release 2.1

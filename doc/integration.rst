@@ -485,6 +485,76 @@ What differs for a top that takes the grade in place of release 1.1:
 abstract's outline and pins and the four pin tables are equal, and it lists the port arcs that
 changed.
 
+Metal-only changes (release 2.1)
+================================
+
+Release 2.1 carries a field of spare cells and revision cells so that a fix found after the base
+layers are fixed can be made in metal alone. Every spare cell is placed, powered, filled around and
+signed off with the block, so a change only rewires it.
+
+The field
+---------
+
+The field has 44 clusters: 41 at the points of a grid over the standard-cell area and where the grid
+left a spot farther than 27 um from every cluster, and 3 at fixed points in the fabric clock's
+register region (x 98 to 142 um, y 146 to 188 um). Every placed standard cell lies within 30 um of a
+cluster. ``make spares-spare-list`` writes the spare list (``gdynia_pa_spares.csv`` in release 2.1's
+views) with each spare's name, kind, clock domain, cluster and place, and ``doc/spares_2.1.png``
+shows the field over the layout.
+
+.. table:: One cluster
+
+   ==============  ===========  =====  =======================================================
+   Kind            Cell         Count  State
+   ==============  ===========  =====  =======================================================
+   inverter        INVx2        2      inputs tied low, output open, dont_touch
+   NAND2           NAND2x1      2      as above
+   NOR2            NOR2x1       4      as above
+   AOI22           AOI22x1      1      as above
+   OAI22           OAI22x1      1      as above
+   XOR2            XOR2x1       1      as above
+   AO22            AO22x1       4      as above; with the cluster's inverter on the select it
+                                       serves as a 2:1 mux, which the kit lacks
+   buffer          BUFx4        1      as above
+   scan flop       SDFHx1       1      ``clk`` (grid clusters), or 2 on ``hclk`` (fixed
+                                       clusters); data input tied low, on its clock's tree and
+                                       scan chain and on ``scan_en``
+   tie-low         TIELOx1      2      each drives at most 24 of the cluster's inputs
+   ==============  ===========  =====  =======================================================
+
+Spare names begin with ``spare_g`` (grid clusters) or ``spare_h`` (fixed ``hclk`` clusters), then
+the cluster's number and the kind (``spare_h01_nor2_3``, ``spare_g17_flop_0``). All spares are LVT,
+because the Vt is a base layer.
+
+Making a change
+---------------
+
+A metal-only change may touch the signal wiring on M1 to M7 and the vias between them. It must not
+add, remove, move or resize a cell, fill included, and must leave the base layers, the M8 and M9
+supply mesh and the pins as they are; the frozen check of the change's sign-off compares the base
+layers with release 2.1's layout.
+
+- To use a spare gate, take its inputs off the cluster's tie net and onto the new signals, and wire
+  its output to its loads. An input that the new function does not need stays on the tie net, so an
+  AO22 with its B inputs tied is an AND2, and an AO22 with both B inputs on one signal is an AO21.
+- To use a spare flop, move its data input from the tie net to the new next state and wire its
+  output (QN, the complement) to its loads. Its clock, scan enable and scan input stay as they are,
+  so the trees and the chains do not change, and the flop stays scannable.
+- Take the cells from clusters within 60 um of the logic that the change meets. The clusters within
+  60 um of every unit's registers hold a change of release 1.1's size (39 gates, which map onto 63
+  spare gates, and 2 flops) in that unit's clock domain, and at least four ``hclk`` flops lie within
+  60 um of the register file.
+
+REVISION bits
+-------------
+
+Each REVISION bit of the ID is driven by one cell of a pair, ``u_regs.u_revision.g_bit[i].u_high``
+(TIEHIx1) and ``u_regs.u_revision.g_bit[i].u_low`` (TIELOx1), which stand side by side in one row
+beside the register file's read path. Release 2.1 joins bit 1 to its tie-high cell and every other
+bit to its tie-low cell (REVISION 0x02). To change a bit, move the bit's net from the output pin of
+one cell of its pair to the other's, on M1 and M2 inside the pair. REVISION 0x03 moves bit 0 alone.
+``make spares-check-revision`` reads the value that the wiring gives from the routed DEF.
+
 Scan
 ====
 
@@ -506,6 +576,11 @@ In shift mode you drive ``scan_mode`` and ``scan_en`` to 1 and run both clock pi
 has only an inverted output, so the bits of chains 0 to 5 leave ``scan_out`` complemented and those of
 chains 6 and 7 true (``make check-scan-shift`` reports each chain). The chains' order of flops is in the
 netlist.
+
+Release 2.1's chains hold its spare flops: 2,385 flops on each of chains 0 to 5, 2,384 on chain 6
+and 340 on chain 7, of which 42 ``clk`` and 6 ``hclk`` flops are spares. A spare flop shifts like
+any other, so a pattern for release 2.1 must allow for them, and a later metal-only change leaves the
+chains as they are.
 
 .. include:: bank_latency.rst
 

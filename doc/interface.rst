@@ -171,8 +171,15 @@ ID fields
    31:16  DESIGN       0x4750     the design's code, "GP" in ASCII
    15:8   MAJOR        0x41       the register map's major version, "A" in ASCII; a change
                                   here means a driver for an earlier map may not work
-   7:0    REVISION     0x02       the release: 0x01 is release 1.0, 0x02 is release 1.1
+   7:0    REVISION     0x02       the release: 0x01 is release 1.0, 0x02 is releases 1.1,
+                                  2.0 and 2.1; set in metal from release 2.1
    =====  ===========  =========  ===========================================================
+
+DESIGN and MAJOR are constants of the RTL. From release 2.1, each REVISION bit is driven by one
+cell of a tie-high and tie-low pair placed side by side beside the register file's read path, so a
+metal-only change can set a new REVISION by moving each changed bit's connection to the other cell
+of its pair. Releases 2.0 and 2.1 are release 1.1's register map at a faster core clock, and read
+the same ID.
 
 Software tells the releases apart by REVISION. A driver written for release 1.0 works on release 1.1
 unchanged: the new bits read 0 until IRQ_EN.ERROR is written, and IRQ_STATUS.DONE is still set for a

@@ -2,10 +2,11 @@
 Gdynia-PA releases
 ==================
 
-Gdynia-PA has three releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
+Gdynia-PA has four releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
 1.0, as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and
 budgets. Release 2.0 is release 1.1's function closed with the core clock at 1.2 GHz (833 ps), with a
-new placement and clock tree in release 1.1's outline, pins and pin order.
+new placement and clock tree in release 1.1's outline, pins and pin order. Release 2.1 is release 2.0
+laid out anew with a spare field and revision cells, ready for a metal-only change.
 
 .. table:: Releases
 
@@ -61,16 +62,33 @@ DEF and keeps the pins, the pin order and the outline. The function, register ma
 and interface document are release 1.1's, so software cannot tell the grade from release 1.1 and
 needs no change.
 
+Release 2.1
+===========
+
+Release 2.1 is release 2.0 laid out anew with a field of spare cells and with revision cells, so that
+a fix found after the base layers are fixed can be made in metal alone. Its function, register map,
+ID (0x4750_4102), constraints, clocks and targets are release 2.0's, and its outline, pins and pin
+order are release 2.0's (its ``[frozen]`` table starts from the release 2.0 DEF). It is built from
+release 2.0's sources with ``spares/rtl.patch`` (the revision cells, ``runs/rtl-change-2.rst``) in
+``build/spares`` by the same stage scripts, with the settings of ``flow/spares_2.1.tcl`` read after
+the grade's (``runs/spares-1.rst`` to ``runs/spares-4.rst``). Its sign-off configuration is
+``signoff/gdynia_pa_spares.toml``, which includes the grade's locked limits. Software cannot tell it
+from releases 1.1 and 2.0. A later metal-only change takes its cells from the spare list, as the
+integration notes describe.
+
 Views handed over
 =================
 
 ``make views`` builds the 1.0 views into ``build/views``, ``make eco1-views`` the 1.1 views into
-``build/eco1/views`` and ``make grade-views`` the 2.0 views into ``build/g1200/views``; none is
-committed. Each set is read back by ``make check-views`` (the grade's by ``make grade-check-views``):
+``build/eco1/views``, ``make grade-views`` the 2.0 views into ``build/g1200/views`` and ``make
+spares-views`` the 2.1 views, with the spare list, into ``build/spares/views``; none is committed.
+Each set is read back by ``make check-views`` (the grade's by ``make grade-check-views``, release
+2.1's by ``make spares-check-views``):
 the LEF against the GDS, and each of the four timing models against flat routed timing. ``make
 compare-views`` shows that the 1.1 abstract and pin tables equal 1.0's and lists every changed timing
 arc of ``ahb_*`` and ``irq``; ``make grade-compare-views`` compares 2.0's with 1.1's in the same way and
-lists the changed arcs of every port group. The integration notes explain how to use each view.
+lists the changed arcs of every port group, and ``make spares-compare-views`` compares 2.1's with
+2.0's. The integration notes explain how to use each view.
 
 .. table:: Views of each release
 
@@ -87,15 +105,19 @@ lists the changed arcs of every port group. The integration notes explain how to
    Parasitics                                        ``gdynia_pa_ss.spef``, ``gdynia_pa_tt.spef``,
                                                      ``gdynia_pa_ff.spef``
    Constraints                                       ``gdynia_pa_func.sdc``, ``gdynia_pa_shift.sdc``,
-                                                     the same in 1.0 and 1.1; 2.0's with the 833 ps
-                                                     clock and the bounds derived from it
+                                                     the same in 1.0 and 1.1; 2.0's and 2.1's with the
+                                                     833 ps clock and the bounds derived from it
+   Spare list (release 2.1)                          ``gdynia_pa_spares.csv``: every spare cell's
+                                                     name, kind, cell, clock domain, cluster and place;
+                                                     ``doc/spares_2.1.png`` (committed) shows the field
    Pin order (committed)                             ``doc/pins/pins_west.rst``, ``pins_east.rst``,
                                                      ``pins_south.rst``, ``pins_north.rst``, the same
                                                      in all releases
    Bank latency note (committed)                     ``doc/bank_latency.rst``, measured on the 1.1
                                                      layout; 1.0 gave the same latencies and station
                                                      slacks within 0.1 ps; ``doc/bank_latency_2.0.rst``
-                                                     measured on the 2.0 layout
+                                                     and ``doc/bank_latency_2.1.rst`` measured on the
+                                                     2.0 and 2.1 layouts
    ================================================  ==================================================
 
 Listed misses

@@ -692,6 +692,10 @@ outline of every later layout.
                grade is built from release 1.1's patched RTL.      plan closed every path class
                                                                    (``runs/grade-1.rst`` to
                                                                    ``runs/grade-5.rst``).
+   gpa_regs    Release 2.1: the ID's REVISION bits come from a     The ECO readiness of the grade: a later
+               pair of tie cells each (``gpa_revision_cells``);    metal-only change can set REVISION. The
+               the value is unchanged. The change is a patch of    RTL is proved equivalent to release
+               the grade's sources (``spares/rtl.patch``).         2.0's (``runs/rtl-change-2.rst``).
    ==========  ==================================================  ========================================
 
 Floorplan
@@ -979,3 +983,62 @@ differ, each with its reason, in ``flow/grade_1200_pins.tcl`` (the drop-in: rele
 - Clock trees of SLVT buffers.
 
 The measured results are in ``runs/grade-5.rst`` and the README.
+
+The ``scan_en`` cross term. In ``func`` mode ``scan_en`` has an input budget on each clock, so its
+arrival referenced to ``hclk`` (400 ps after the fabric clock's mean insertion) is also timed into the
+SE pins of the ``clk`` registers. That path is a crossing from ``hclk`` to ``clk``, so it falls under
+the one-period crossing bound of 833 ps like every other signal between the two clocks: a change of
+``scan_en`` that is launched from the fabric clock must reach every ``clk`` scan flop within one core
+period. This term, not the budget against ``clk``, binds the class, and it took the planned tree
+with its SLVT buffers. The constraints are kept as they are in release 2.1.
+
+ECO readiness (release 2.1)
+===========================
+
+Release 2.1 is release 2.0 (its function, register map, ID 0x4750_4102, constraints by mode, clocks,
+targets, outline, pins and pin order) laid out anew with a field of spare cells and with revision
+cells, so that a fix found after the base layers are fixed can be made in metal alone. Its level is
+``gdynia_pa_spares`` (``signoff/gdynia_pa_spares.toml``, which includes the grade's limits); its
+frozen check keeps the pins, pin order and outline of release 2.0's DEF. The locked testbench runs on
+its RTL unchanged.
+
+Revision cells. ``gpa_revision_cells`` (instance ``u_regs.u_revision``) holds for each REVISION bit
+one TIEHIx1 and one TIELOx1 cell, instantiated by name and kept through synthesis and layout. Each
+bit is joined to one cell of its pair. The global placement stage places each pair side by side on
+the row's sites beside the gate of the read path that the bit drives, and fixes it, so a change of
+the bit moves one connection inside the pair on M1 and M2 and adds or moves no cell. DESIGN and
+MAJOR stay constants. The change is a patch of the grade's sources (``spares/rtl.patch``), proved
+equivalent to release 2.0's RTL (``runs/rtl-change-2.rst``).
+
+Spare field. The global placement stage makes the field after global placement and before the
+legalizer (``flow/spare_field.tcl`` with the settings of ``flow/spares_2.1.tcl``):
+
+- clusters at the points of a grid of 35.54 um by 40.6 um whose columns fall in the middle of the
+  outer bank channels and whose middle row runs along the bank gap, outside the macros grown by
+  3 um;
+- three fixed clusters in the fabric clock's register region (x 98 to 142 um, y 146 to 188 um), each
+  with two ``hclk`` flops, since the grid alone puts one point there;
+- further clusters wherever a spot of the standard-cell area is more than 27 um from every cluster,
+  which leaves 3 um of the 30 um reach to the legalizer.
+
+Each cluster holds two INVx2, two NAND2x1, four NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, four
+AO22x1 and one BUFx4, all LVT and dont_touch, with every input tied low through one of the cluster's
+two TIELOx1 cells (at most 24 pins each) and every output open. The kit has no 2:1 mux: an AO22 with
+the cluster's inverter on the select serves. Each grid cluster has one SDFHx1 scan flop on ``clk``,
+and each fixed cluster two on ``hclk``. A spare flop's clock pin is joined to its clock port's net
+before the tree is built, so it is a sink of an ungated branch; its scan enable is on the planned
+``scan_en`` tree, its data input is tied low, and the scan stitch puts it on its clock's chains. The
+flops are not dont_touch, so that the tree builder reaches them.
+
+The field is sized for a change of release 1.1's size (39 gates, which map onto 63 spare gates, and
+2 flops): every placed standard cell lies within 30 um of a cluster, the clusters within 60 um of any
+unit's registers hold that change in the unit's clock domain, and at least four ``hclk`` flops lie
+within 60 um of the register file. The plan, the mapping and the expected figures are in
+``runs/spares-1.rst``. The spare cells count toward the SLVT share and the cell ceiling like any
+cell. The field's own check (``make spares-check-spares``) reads the routed database, and a spare
+list with every spare's name, kind, clock domain, cluster and place is handed over with the views.
+
+Build. Release 2.1 is built in ``build/spares`` by the same stage scripts (``make spares-TARGET``
+runs any stage or check there, and ``make signoff-2.1`` signs it off). Its settings are the grade's
+with ``flow/spares_2.1.tcl`` read last. The grade's levers and constraints are unchanged, and the
+spare step is a no-op for releases 1.0, 1.1 and 2.0, which rebuild to their DEFs byte for byte.
