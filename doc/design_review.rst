@@ -267,12 +267,12 @@ on the spare field. G-3 to G-5 come from the review of release 2.0.
      - high
      - Only grid clusters inside the fabric clock's register region (44 x 42 um) were to get ``hclk`` flops, and a grid with the 30 um reach puts 0 to 2 points there; with fewer than two, a change of release 1.1's size has no ``hclk`` flops to take, and release 2.2's LOCK would need a new cell.
      - Three fixed clusters in the region, each with two ``hclk`` flops; the sizing rule asks for at least four ``hclk`` flops within 60 um of the register file.
-     - The field's own check (``make spares-check-spares``: counts by domain, ``hclk`` flops within 60 um of the register file), seen to fail on a copy of the layout without the fixed clusters (``runs/spares-3.rst``), and in the full run (``runs/spares-4.rst``); release 2.2's frozen ``base_layers`` in the job that follows
+     - The field's own check (``make spares-check-spares``: counts by domain, ``hclk`` flops within 60 um of the register file), seen to fail on a copy of the layout without the fixed clusters (``runs/spares-3.rst``), and in the full run (``runs/spares-5.rst``); release 2.2's frozen ``base_layers`` in the job that follows
    * - ER-2
      - medium
      - Spare flops left off the chains fail the placed-design check and the scan shift simulation, which count every scan flop; stitched with the scan enable tied low, each chain would shift constants from its spare onward.
      - Spare flops are stitched into their clock's chains with their scan enable on the ``scan_en`` tree and their data input tied low.
-     - ``make check-floorplan`` (every scan flop on a chain), ``make check-scan-shift`` on all eight chains and the field's own check (each spare flop on its domain's tree, on ``scan_en`` and on its chain) on release 2.1 (``runs/spares-3.rst``, ``runs/spares-4.rst``); release 2.2 in the job that follows
+     - ``make check-floorplan`` (every scan flop on a chain), ``make check-scan-shift`` on all eight chains and the field's own check (each spare flop on its domain's tree, on ``scan_en`` and on its chain) on release 2.1 (``runs/spares-3.rst``, ``runs/spares-5.rst``); release 2.2 in the job that follows
    * - ER-3
      - medium
      - A LOCK set by CTRL bit 1 is refused while BUSY, in CORE_RESET or with an illegal configuration, which holds after ``hresetn``, so boot code could not set it.
@@ -287,7 +287,7 @@ on the spare field. G-3 to G-5 come from the review of release 2.0.
      - low
      - The finished grade's worst path (``u_link.cycle_count``, about +20 ps after its ECO stage) is in none of the class rows, so the class table did not show what binds.
      - Every stage's class table has a row for the worst setup path outside the classes, by name.
-     - ``scripts/report_classes.tcl`` in every stage; the tables of ``runs/spares-2.rst`` to ``runs/spares-4.rst``
+     - ``scripts/report_classes.tcl`` in every stage; the tables of ``runs/spares-2.rst`` to ``runs/spares-5.rst``
    * - G-4
      - low
      - The grade's plan record was written after its lever runs, and their settings were not committed one by one.

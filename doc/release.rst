@@ -71,7 +71,7 @@ ID (0x4750_4102), constraints, clocks and targets are release 2.0's, and its out
 order are release 2.0's (its ``[frozen]`` table starts from the release 2.0 DEF). It is built from
 release 2.0's sources with ``spares/rtl.patch`` (the revision cells, ``runs/rtl-change-2.rst``) in
 ``build/spares`` by the same stage scripts, with the settings of ``flow/spares_2.1.tcl`` read after
-the grade's (``runs/spares-1.rst`` to ``runs/spares-4.rst``). Its sign-off configuration is
+the grade's (``runs/spares-1.rst`` to ``runs/spares-5.rst``). Its sign-off configuration is
 ``signoff/gdynia_pa_spares.toml``, which includes the grade's locked limits. Software cannot tell it
 from releases 1.1 and 2.0. A later metal-only change takes its cells from the spare list, as the
 integration notes describe.
