@@ -28,6 +28,9 @@ grade-3     2       ECO stage   -15.0    n/a   +15.0 at FF      0           n/a 
 grade-4     2       ECO stage   +21.0    n/a   +15.1 at FF      0           n/a   n/a
 grade-5     2       sign-off    +28.8    0     +13.3 at FF      0           0     40,906
 release-3   2       release     +28.8    0     +13.3 at FF      0           0     40,906
+spares-2    2       ECO stage   +22.0    0     +15.4 at FF      0           n/a   41,305 (flow)
+spares-3    2       sign-off    +4.7     0     +14.9 at FF      0           0     41,023
+spares-4    2       sign-off    +4.9     0     +15.1 at FF      0           n/a   41,247
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -54,3 +57,10 @@ pins and the full run of ``make signoff`` that signed off all three
 releases, with its figures from the grade's sign-off; ``release-3.rst``
 records the release run of 2.0. Their records give the
 class table of every judged run.
+
+``spares-1`` is the plan of release 2.1's spare field and holds no run.
+``spares-2`` is release 2.1's first run, whose netlist the sign-off command
+could not read (its figures are the flow's); ``spares-3`` the second, which
+failed only the sign-off ``electrical`` check; ``spares-4`` the third, whose
+sign-off ran only the checks that its change could move; and ``spares-5``
+the full run of ``make signoff`` that signed off all four releases.

@@ -34,6 +34,11 @@ every class met.
    all paths (hold)       +15.5        +15.0   +2.1    +15.3
    =====================  ===========  ======  ======  ======
 
+The worst path outside the classes runs from a row buffer's read data
+(``u_stream.u_cornerturn.g_buffer[0].u_rowbuf.u_ram/rdata_out[3]``) to
+``u_stream.u_axi_write.wbeat_q[43]`` at global route, and from ``u_stream.ws_vector_q[1]`` to
+``u_stream.u_ws_offset.outer_q[22]`` after the ECO stage.
+
 The field and the revision cells
 --------------------------------
 

@@ -48,6 +48,9 @@ slew, load or fanout miss.
    all paths (hold)       +15.3       +15.3
    =====================  ==========  ==========
 
+The worst path outside the classes is ``u_stream.ws_vector_q[1]`` to
+``u_stream.u_ws_offset.outer_q[22]`` after both rounds.
+
 Sign-off
 --------
 
