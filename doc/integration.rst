@@ -485,6 +485,109 @@ What differs for a top that takes the grade in place of release 1.1:
 abstract's outline and pins and the four pin tables are equal, and it lists the port arcs that
 changed.
 
+Release 2.1, the grade with the spare field
+-------------------------------------------
+
+Release 2.1 has its own placement, clock trees and wiring in release 2.0's outline, pins and pin
+order. The figures were measured by ``make insertion-report`` in release 2.1's make (``make
+spares-insertion-report``) on ``build/spares/finish/11_finish.odb`` with its SPEF, in the full run of
+``runs/spares-5.rst``, one corner a session, with propagated clocks. The register counts include the
+48 spare flops. All times are in ps.
+
+.. table:: Release 2.1: insertion delay to the registers
+
+   ========  ======  =========  =====  =====  =======  ===================
+   Clock     Corner  Registers  Least  Mean   Largest  Mean, release 2.0
+   ========  ======  =========  =====  =====  =======  ===================
+   ``clk``   SS      16,696     177.0  186.9  198.4    179.5
+   ``clk``   TT      16,696     140.1  146.9  157.6    141.4
+   ``clk``   FF      16,696     118.9  126.2  137.1    121.2
+   ``hclk``  SS      342        82.7   86.3   89.8     86.2
+   ``hclk``  TT      342        64.7   67.6   71.7     67.7
+   ``hclk``  FF      342        55.2   57.8   62.5     58.0
+   ========  ======  =========  =====  =====  =======  ===================
+
+.. table:: Release 2.1: insertion delay to the macro clock pins (``clk``)
+
+   ==============================  ====  ======  =====  =====  =======
+   Macros                          Pins  Corner  Least  Mean   Largest
+   ==============================  ====  ======  =====  =====  =======
+   strip banks (256x256)           8     SS      193.1  207.0  234.6
+   strip banks (256x256)           8     TT      152.3  163.8  186.7
+   strip banks (256x256)           8     FF      130.1  141.3  161.7
+   twiddle tables (64x256)         2     SS      148.1  148.4  148.8
+   twiddle tables (64x256)         2     TT      119.9  120.2  120.5
+   twiddle tables (64x256)         2     FF      105.7  106.0  106.3
+   row buffers (128x64)            16    SS      196.7  199.6  203.8
+   row buffers (128x64)            16    TT      154.1  157.3  161.8
+   row buffers (128x64)            16    FF      131.8  135.3  139.8
+   ==============================  ====  ======  =====  =====  =======
+
+.. table:: Release 2.1: inputs, arrival at the port after the clock pin's edge
+
+   ===========  ========  ====  ======  ==============  ===============  ===================
+   Inputs       Clock     Bits  Corner  Latest (setup)  Earliest (hold)  Release 2.0
+   ===========  ========  ====  ======  ==============  ===============  ===================
+   ``pt_in_*``  ``clk``   265   SS      705.1           133.3            709.4, 140.6
+   ``pt_in_*``  ``clk``   265   TT      734.9           104.4            723.8, 111.2
+   ``pt_in_*``  ``clk``   265   FF      740.9           93.8             734.0, 100.4
+   ``axi_*``    ``clk``   265   SS      588.6           103.7            614.6, 124.9
+   ``axi_*``    ``clk``   265   TT      660.2           96.3             676.9, 110.5
+   ``axi_*``    ``clk``   265   FF      698.8           91.7             704.2, 101.7
+   ``ahb_*``    ``hclk``  51    SS      1337.0          31.6             1331.0, 34.3
+   ``ahb_*``    ``hclk``  51    TT      1528.7          35.1             1531.0, 36.3
+   ``ahb_*``    ``hclk``  51    FF      1634.9          38.4             1637.3, 37.3
+   ===========  ========  ====  ======  ==============  ===============  ===================
+
+.. table:: Release 2.1: outputs, clock-to-output after the clock pin's edge
+
+   ============  ========  ====  ======  =====  =======  ===========
+   Outputs       Clock     Bits  Corner  Least  Largest  Release 2.0
+   ============  ========  ====  ======  =====  =======  ===========
+   ``pt_out_*``  ``clk``   265   SS      265.0  501.8    255.0, 502.8
+   ``pt_out_*``  ``clk``   265   TT      202.8  374.2    197.2, 376.6
+   ``pt_out_*``  ``clk``   265   FF      168.5  311.6    165.1, 316.5
+   ``axi_*``     ``clk``   382   SS      252.9  433.7    239.8, 406.6
+   ``axi_*``     ``clk``   382   TT      194.6  319.6    185.4, 300.9
+   ``axi_*``     ``clk``   382   FF      161.6  255.4    155.4, 241.6
+   ``ahb_*``     ``hclk``  34    SS      192.6  281.1    184.2, 284.3
+   ``ahb_*``     ``hclk``  34    TT      141.9  202.6    136.5, 204.2
+   ``ahb_*``     ``hclk``  34    FF      112.8  157.1    109.6, 158.5
+   ``irq``       ``hclk``  1     SS      221.2  257.1    228.9, 267.2
+   ``irq``       ``hclk``  1     TT      160.1  185.2    165.8, 192.6
+   ``irq``       ``hclk``  1     FF      125.9  144.7    130.3, 150.4
+   ============  ========  ====  ======  =====  =======  ===========
+
+.. table:: Release 2.1: hold margin with the neighbor's launch balanced to the mean insertion
+
+   ===========  ======  ==============  ================  ======  ===================
+   Inputs       Corner  Mean insertion  Earliest arrival  Margin  Margin, release 2.0
+   ===========  ======  ==============  ================  ======  ===================
+   ``pt_in_*``  SS      186.9           133.3             53.6    38.9
+   ``pt_in_*``  TT      146.9           104.4             42.5    30.2
+   ``pt_in_*``  FF      126.2           93.8              32.4    20.8
+   ``axi_*``    SS      186.9           103.7             83.2    54.6
+   ``axi_*``    TT      146.9           96.3              50.6    30.9
+   ``axi_*``    FF      126.2           91.7              34.5    19.5
+   ===========  ======  ==============  ================  ======  ===================
+
+What differs for a top that takes release 2.1 in place of release 2.0:
+
+- Balance your trees to release 2.1's mean register insertion (``clk`` 186.9 ps at SS, 146.9 ps at
+  TT, 126.2 ps at FF; ``hclk`` 86.3, 67.6 and 57.8 ps), 7.4 ps more than release 2.0's at SS for
+  ``clk``.
+- The hold margins at the inputs are larger: 32.4 ps on the pass-through and 34.5 ps on the AXI
+  inputs at FF.
+- Setup: with the launch balanced to the mean insertion, the neighbor's clock-to-output and wire may
+  take up to 518.2 ps at SS on the pass-through (705.1 less 186.9) and 401.7 ps on the AXI inputs,
+  which covers the budgets of 425 ps and 380 ps; the AXI inputs keep 21.7 ps over their budget. The
+  outputs change at least 78.1 ps (``pt_out_*``) and 66.0 ps (``axi_*``) after the mean insertion
+  at SS, and 42.3 ps and 35.4 ps at FF.
+
+``make spares-compare-views`` compares release 2.1's views with release 2.0's (``runs/spares-5.rst``):
+the abstract's outline and pins and the four pin tables are equal, and it lists the port arcs that
+changed.
+
 Metal-only changes (release 2.1)
 ================================
 
@@ -586,12 +689,15 @@ chains as they are.
 
 .. include:: bank_latency_2.0.rst
 
+.. include:: bank_latency_2.1.rst
+
 Hand-off views
 ==============
 
 ``make eco1-views`` builds the views of release 1.1 from its finished layout into ``build/eco1/views``,
 ``make views`` those of release 1.0 into ``build/views``, and ``make grade-views`` those of release 2.0
-into ``build/g1200/views``. None is committed; each is rebuilt from the repository. The abstract's
+into ``build/g1200/views``, and ``make spares-views`` those of release 2.1, with the spare list
+``gdynia_pa_spares.csv``, into ``build/spares/views``. None is committed; each is rebuilt from the repository. The abstract's
 outline and pins are the same in all releases, and the constraints the same in 1.0 and 1.1; release
 2.0's constraints carry its 833 ps clock and the bounds derived from it.
 

@@ -41,3 +41,17 @@ gdynia_pa_eco1,setup_slack_ns,0.035612
 gdynia_pa_eco1,synth_cells,60935
 gdynia_pa_eco1,timed_endpoints,92286
 gdynia_pa_eco1,wire_length_um,1.11125e+06
+gdynia_pa_spares,bench_block4k_cycles,49023
+gdynia_pa_spares,cell_area_um2,13544.2
+gdynia_pa_spares,core_area_um2,69816
+gdynia_pa_spares,die_area_um2,72260.8
+gdynia_pa_spares,excepted_endpoints,35296
+gdynia_pa_spares,exceptions,14
+gdynia_pa_spares,hold_slack_ns,0.015075
+gdynia_pa_spares,max_delays_ns,0.833
+gdynia_pa_spares,period_ns,0.833
+gdynia_pa_spares,power_mw,207.206
+gdynia_pa_spares,setup_slack_ns,0.004918
+gdynia_pa_spares,synth_cells,61546
+gdynia_pa_spares,timed_endpoints,92430
+gdynia_pa_spares,wire_length_um,1.13561e+06
