@@ -598,9 +598,9 @@ signed off with the block, so a change only rewires it.
 The field
 ---------
 
-The field has 44 clusters: 41 at the points of a grid over the standard-cell area and where the grid
-left a spot farther than 27 um from every cluster, and 3 at fixed points in the fabric clock's
-register region (x 98 to 142 um, y 146 to 188 um). Every placed standard cell lies within 30 um of a
+The field has 45 clusters: 42 at the points of a grid over the standard-cell area and where the grid
+left a spot farther than 26 um from every cluster, and 3 at fixed points in the fabric clock's
+register region (x 98 to 142 um, y 146 to 188 um), 858 cells in all. Every placed standard cell lies within 30 um of a
 cluster. ``make spares-spare-list`` writes the spare list (``gdynia_pa_spares.csv`` in release 2.1's
 views) with each spare's name, kind, clock domain, cluster and place, and ``doc/spares_2.1.png``
 shows the field over the layout.
@@ -621,7 +621,8 @@ shows the field over the layout.
    buffer          BUFx4        1      as above
    scan flop       SDFHx1       1      ``clk`` (grid clusters), or 2 on ``hclk`` (fixed
                                        clusters); data input tied low, on its clock's tree and
-                                       scan chain and on ``scan_en``
+                                       scan chain and on ``scan_en``; repair sized six of the
+                                       48 up to SDFHx2 or SDFHx4
    tie-low         TIELOx1      2      each drives at most 24 of the cluster's inputs
    ==============  ===========  =====  =======================================================
 

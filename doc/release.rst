@@ -13,6 +13,15 @@ laid out anew with a spare field and revision cells, ready for a metal-only chan
    =======  ===========  =====================================================================
    Release  Commit       Verdicts
    =======  ===========  =====================================================================
+   2.1      ``ab0ab56``  ``make signoff`` on a clean checkout of ``d46dace`` (the same
+                         sources): ``SIGNOFF PASS gdynia_pa_spares: 29 passed``, none
+                         pending, every own check passed, the spare field's and the
+                         revision cells' checks among them, and releases 1.0, 1.1 and
+                         2.0 rebuilt to their DEFs and signed off again
+                         (``runs/spares-5.rst``); the sign-off command's release run on
+                         ``ab0ab56``: ``SIGNOFF PASS gdynia_pa_spares: 30 passed; not
+                         applicable: antenna, rebuilt, levels, faults``
+                         (``runs/release-4.rst``)
    2.0      ``465382c``  ``make signoff`` on a clean checkout of ``175a03f`` (the sources of
                          ``465382c`` but for the port list of ``make grade-compare-views``
                          and the class picture, which ``e233349`` changed):
@@ -124,5 +133,6 @@ Listed misses
 =============
 
 None: no check failed in any release, and the open-items list (``signoff/pending`` for releases 1.0
-and 1.1, ``tb/pending`` since the testbench was locked for release 2.0) is empty. The known weaknesses
+and 1.1, ``tb/pending`` since the testbench was locked for release 2.0, also for release 2.1) is
+empty. The known weaknesses
 that no check fails are listed in the README.

@@ -1013,13 +1013,15 @@ equivalent to release 2.0's RTL (``runs/rtl-change-2.rst``).
 Spare field. The global placement stage makes the field after global placement and before the
 legalizer (``flow/spare_field.tcl`` with the settings of ``flow/spares_2.1.tcl``):
 
-- clusters at the points of a grid of 35.54 um by 40.6 um whose columns fall in the middle of the
+- clusters at the points of a grid of 35.54 um by 36.6 um whose columns fall in the middle of the
   outer bank channels and whose middle row runs along the bank gap, outside the macros grown by
   3 um;
 - three fixed clusters in the fabric clock's register region (x 98 to 142 um, y 146 to 188 um), each
   with two ``hclk`` flops, since the grid alone puts one point there;
-- further clusters wherever a spot of the standard-cell area is more than 27 um from every cluster,
-  which leaves 3 um of the 30 um reach to the legalizer.
+- further clusters wherever a spot of the standard-cell area is more than 26 um from every cluster,
+  which leaves 4 um of the 30 um reach to the legalizer.
+
+On the finished layout the field has 45 clusters with 858 cells (``runs/spares-5.rst``).
 
 Each cluster holds two INVx2, two NAND2x1, four NOR2x1, one AOI22x1, one OAI22x1, one XOR2x1, four
 AO22x1 and one BUFx4, all LVT and dont_touch, with every input tied low through one of the cluster's
@@ -1028,7 +1030,7 @@ the cluster's inverter on the select serves. Each grid cluster has one SDFHx1 sc
 and each fixed cluster two on ``hclk``. A spare flop's clock pin is joined to its clock port's net
 before the tree is built, so it is a sink of an ungated branch; its scan enable is on the planned
 ``scan_en`` tree, its data input is tied low, and the scan stitch puts it on its clock's chains. The
-flops are not dont_touch, so that the tree builder reaches them.
+flops are not dont_touch, so that the tree builder reaches them, and repair may size them up.
 
 The field is sized for a change of release 1.1's size (39 gates, which map onto 63 spare gates, and
 2 flops): every placed standard cell lies within 30 um of a cluster, the clusters within 60 um of any
@@ -1040,5 +1042,6 @@ list with every spare's name, kind, clock domain, cluster and place is handed ov
 
 Build. Release 2.1 is built in ``build/spares`` by the same stage scripts (``make spares-TARGET``
 runs any stage or check there, and ``make signoff-2.1`` signs it off). Its settings are the grade's
-with ``flow/spares_2.1.tcl`` read last. The grade's levers and constraints are unchanged, and the
+with ``flow/spares_2.1.tcl`` read last, and its ECO stage runs twice, the second round on the first
+round's extracted wires (``runs/spares-3.rst``, ``runs/spares-4.rst``). The grade's levers and constraints are unchanged, and the
 spare step is a no-op for releases 1.0, 1.1 and 2.0, which rebuild to their DEFs byte for byte.

@@ -31,6 +31,8 @@ release-3   2       release     +28.8    0     +13.3 at FF      0           0   
 spares-2    2       ECO stage   +22.0    0     +15.4 at FF      0           n/a   41,305 (flow)
 spares-3    2       sign-off    +4.7     0     +14.9 at FF      0           0     41,023
 spares-4    2       sign-off    +4.9     0     +15.1 at FF      0           n/a   41,247
+spares-5    2       sign-off    +4.9     0     +15.1 at FF      0           0     41,247
+release-4   2       release     +4.9     0     +15.1 at FF      0           0     41,247
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -63,4 +65,5 @@ class table of every judged run.
 could not read (its figures are the flow's); ``spares-3`` the second, which
 failed only the sign-off ``electrical`` check; ``spares-4`` the third, whose
 sign-off ran only the checks that its change could move; and ``spares-5``
-the full run of ``make signoff`` that signed off all four releases.
+the full run of ``make signoff`` that signed off all four releases;
+``release-4.rst`` records the release run of 2.1.

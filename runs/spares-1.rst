@@ -1,5 +1,5 @@
 Spares 1: the plan of the spare field and the revision cells
-===========================================================
+============================================================
 
 Release 2.1 is release 2.0 (the 1.2 GHz grade) laid out anew with a field of spare cells and with
 revision cells, so that a fix found after the base layers are fixed can be made in metal alone. The
@@ -88,14 +88,14 @@ them there.
 
 .. table:: The field by kind and clock domain
 
-   ==========================  =======  ======  =======
-   Kind                        ``clk``  ``hclk`` Total
-   ==========================  =======  ======  =======
-   gates (16 per cluster)      n/a      n/a     704
-   scan flops                  41       6       47
-   tie-low cells               n/a      n/a     88
-   all spare cells                              839
-   ==========================  =======  ======  =======
+   ==========================  =======  ========  =======
+   Kind                        ``clk``  ``hclk``  Total
+   ==========================  =======  ========  =======
+   gates (16 per cluster)                         704
+   scan flops                  41       6         47
+   tie-low cells                                  88
+   all spare cells                                839
+   ==========================  =======  ========  =======
 
 Mapping of release 1.1's change (ER-4)
 --------------------------------------
@@ -150,20 +150,20 @@ Sizing rule and expected figures
 
 .. table:: Clusters within 60 um of each unit's registers, by clock domain (global placement)
 
-   ==================  =====  ========  ==========  ===========  ==============  =================
-   Unit                Clock  Clusters  Spare flops NOR2 / need  AO22 / need     INV, NAND2 / need
-   ==================  =====  ========  ==========  ===========  ==============  =================
-   ``g_lane``          clk    30        30          120 / 20     120 / 22        60 / 9
-   ``u_core_reset``    clk    9         6           36 / 20      36 / 22         18 / 9
-   ``u_fabric_reset``  hclk   6         6           24 / 20      24 / 22         12 / 9
-   ``u_link``          clk    13        10          52 / 20      52 / 22         26 / 9
-   ``u_passthru``      clk    36        35          144 / 20     144 / 22        72 / 9
-   ``u_regs``          hclk   11        6           44 / 20      44 / 22         22 / 9
-   ``u_seq``           clk    17        14          68 / 20      68 / 22         34 / 9
-   ``u_stream``        clk    33        30          132 / 20     132 / 22        66 / 9
-   ``u_strip``         clk    44        41          176 / 20     176 / 22        88 / 9
-   ``u_twiddle``       clk    22        19          88 / 20      88 / 22         44 / 9
-   ==================  =====  ========  ==========  ===========  ==============  =================
+   ==================  =====  ========  ===========  ===========  ==============  =================
+   Unit                Clock  Clusters  Spare flops  NOR2 / need  AO22 / need     INV, NAND2 / need
+   ==================  =====  ========  ===========  ===========  ==============  =================
+   ``g_lane``          clk    30        30           120 / 20     120 / 22        60 / 9
+   ``u_core_reset``    clk    9         6            36 / 20      36 / 22         18 / 9
+   ``u_fabric_reset``  hclk   6         6            24 / 20      24 / 22         12 / 9
+   ``u_link``          clk    13        10           52 / 20      52 / 22         26 / 9
+   ``u_passthru``      clk    36        35           144 / 20     144 / 22        72 / 9
+   ``u_regs``          hclk   11        6            44 / 20      44 / 22         22 / 9
+   ``u_seq``           clk    17        14           68 / 20      68 / 22         34 / 9
+   ``u_stream``        clk    33        30           132 / 20     132 / 22        66 / 9
+   ``u_strip``         clk    44        41           176 / 20     176 / 22        88 / 9
+   ``u_twiddle``       clk    22        19           88 / 20      88 / 22         44 / 9
+   ==================  =====  ========  ===========  ===========  ==============  =================
 
 The field is over the plan's 1% because the reach of 30 um over the standard-cell area between the
 18 macros takes 44 clusters, and the 60 um rule at the fabric clock's reset synchronizer sets the

@@ -94,6 +94,28 @@ Repair sized six spare flops up (to SDFHx2 or SDFHx4), which the check lists; th
 are the same. In the SLVT share by unit the spare field has 882 cells: the 858 spares and 24 hold
 buffers whose first load is a spare flop's scan input.
 
+.. table:: SLVT share by unit (``make spares-vt-by-unit``); "unloaded" are the eight open revision cells
+
+   ===================  ======  ======  ======
+   Unit                 Cells   SLVT    Share
+   ===================  ======  ======  ======
+   clock trees          848     848     100.0%
+   lanes                16,028  4,477   27.9%
+   link                 1,159   24      2.1%
+   pass-through         1,870   603     32.2%
+   ports                943     279     29.6%
+   register file        1,663   3       0.2%
+   reset synchronizers  14      0       0.0%
+   ``scan_en`` tree     2,020   2,020   100.0%
+   sequencer            1,810   37      2.0%
+   spares               882     0       0.0%
+   stream unit          17,460  2,615   15.0%
+   strip memory         33,027  275     0.8%
+   twiddle unit         14,195  6,736   47.5%
+   unloaded             8       0       0.0%
+   all                  91,927  17,917  19.5%
+   ===================  ======  ======  ======
+
 ``make spares-check-revision`` read REVISION 0x02 from the wiring, as the ID table gives; ``make
 spares-lec-final`` proved the hand-off netlist equal to release 2.1's RTL; ``make spares-check-views``
 read the LEF against the GDS and the four models against flat timing (largest difference 0.52 ps);
