@@ -34,7 +34,7 @@ stages are placed by the placer), so the macros are the only keep-outs.
   the AXI band under the row buffers, at the mouths of the bank gap and beside the inverse twiddle
   table. The 3 um between 27 and 30 um is left for the legalizer's moves.
 
-.. table:: Cluster points (um), as the helper found them on release 2.0's global placement
+.. table:: Cluster points (um), as the stage helper found them on release 2.0's global placement
 
    =========  ================================================================================
    Clusters   Points
