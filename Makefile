@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade ci-spares units picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade ci-spares ci-eco2 units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -187,6 +187,8 @@ ci-grade: grade-function
 
 ci-spares: grade-src spares-function spares-lec-rtl
 
+ci-eco2: eco2-function
+
 ci:
 	scripts/ci.sh
 
@@ -196,3 +198,4 @@ include scripts/checks.mk
 include eco/eco1.mk
 include flow/grade.mk
 include flow/spares.mk
+include eco/eco2.mk

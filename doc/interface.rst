@@ -171,8 +171,9 @@ ID fields
    31:16  DESIGN       0x4750     the design's code, "GP" in ASCII
    15:8   MAJOR        0x41       the register map's major version, "A" in ASCII; a change
                                   here means a driver for an earlier map may not work
-   7:0    REVISION     0x02       the release: 0x01 is release 1.0, 0x02 is releases 1.1,
-                                  2.0 and 2.1; set in metal from release 2.1
+   7:0    REVISION     0x03       the release: 0x01 is release 1.0, 0x02 is releases 1.1,
+                                  2.0 and 2.1, 0x03 is release 2.2; set in metal from release
+                                  2.1
    =====  ===========  =========  ===========================================================
 
 DESIGN and MAJOR are constants of the RTL. From release 2.1, each REVISION bit is driven by one

@@ -44,7 +44,10 @@ $(eval $(call backend_stage,10_eco,flow/eco.tcl,$(DETAIL_ROUTE_ODB),$(ECO_ODB)))
 # lengthen a net that it touched, and only the extraction that follows shows
 # the slew or hold that this costs. Releases 1.0 to 2.0 run one round.
 ECO_ROUNDS ?= 1
-ifeq ($(ECO_ROUNDS),2)
+ifneq ($(ECO2_START),)
+# Release 2.2 finishes its own ECO stages on release 2.1's layout
+LAST_ECO_ODB := $(ECO_DIR)/14_eco2_splice.odb
+else ifeq ($(ECO_ROUNDS),2)
 LAST_ECO_ODB := $(ECO_DIR)/10_eco_2.odb
 $(eval $(call backend_stage,10_eco_2,flow/eco.tcl,$(ECO_ODB),$(LAST_ECO_ODB)))
 else

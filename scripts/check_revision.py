@@ -8,6 +8,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
 parser.add_argument("--table", required=True, help="interface document with the ID fields table")
 parser.add_argument("--scope", default="u_regs.u_revision.", help="instance path of the revision cells")
+parser.add_argument("--release", help="release whose REVISION the table's meaning names (default: the Value column)")
 parser.add_argument("--pair-gap", type=float, default=0.216, help="largest x offset of a pair's cells in um (4 sites)")
 args = parser.parse_args()
 
@@ -39,7 +40,8 @@ def read_table(path):
     header = [lines[borders[0] + 1][start:end + 1].strip() for start, end in columns]
     if header[:3] != ["Bits", "Field", "Value"]:
         fail(f"the ID fields table in {path} has the columns {header}, not Bits, Field, Value")
-    for line in lines[borders[1] + 1:borders[2]]:
+    body = lines[borders[1] + 1:borders[2]]
+    for index, line in enumerate(body):
         cells = [line[start:end + 1].strip() for start, end in columns]
         if cells[1] != "REVISION":
             continue
@@ -48,13 +50,27 @@ def read_table(path):
         if not bits or not value:
             fail(f"cannot read the REVISION row of {path}: {line.strip()}")
         high, low = int(bits.group(1)), int(bits.group(2))
-        return high, low, int(value.group(1).replace("_", ""), 16)
+        if not args.release:
+            return high, low, int(value.group(1).replace("_", ""), 16)
+
+        # Take the release's value from the meaning, as in "0x02 is releases 1.1, 2.0 and 2.1"
+        meaning = cells[3] if len(cells) > 3 else ""
+        for follow in body[index + 1:]:
+            more = [follow[start:end + 1].strip() for start, end in columns]
+            if more[0] or more[1]:
+                break
+            meaning += " " + (more[3] if len(more) > 3 else "")
+        for code, releases in re.findall(r"0x([0-9A-Fa-f]+) is releases? (\d+\.\d+(?:(?:, | and )\d+\.\d+)*)", meaning):
+            if args.release in re.findall(r"\d+\.\d+", releases):
+                return high, low, int(code, 16)
+        fail(f"the REVISION row of {path} names no value for release {args.release}: {meaning}")
     fail(f"no REVISION row in the ID fields table of {path}")
 
 
 high, low, expected = read_table(args.table)
 width = high - low + 1
-print(f"revision: the ID fields table gives REVISION bits {high}:{low} = 0x{expected:0{(width + 3) // 4}x}")
+print(f"revision: the ID fields table gives REVISION bits {high}:{low} = 0x{expected:0{(width + 3) // 4}x}"
+      + (f" for release {args.release}" if args.release else ""))
 
 # Find the tie cells of the revision pairs and the nets on their outputs
 cells = {}

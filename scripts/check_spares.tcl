@@ -55,6 +55,23 @@ set block [ord::get_db_block]
 set units [expr {double([$block getDefUnits])}]
 set insts [$block getInsts]
 
+# Read the spares that a metal-only change took
+# CHECK_MAPPING names the change's mapping table. Those spares are judged as
+# logic and the rest as spares; the reach and the change in reach count only
+# the free ones.
+set used {}
+if {[info exists ::env(CHECK_MAPPING)] && $::env(CHECK_MAPPING) ne ""} {
+    if {![file readable $::env(CHECK_MAPPING)]} { fail "cannot read CHECK_MAPPING ($::env(CHECK_MAPPING))" }
+    set channel [open $::env(CHECK_MAPPING)]
+    foreach line [split [read $channel] "\n"] {
+        if {$line eq "" || [string match "#*" $line] || [string match "gate,*" $line]} continue
+        lassign [split $line ","] gate kind spare
+        dict set used $spare $gate
+    }
+    close $channel
+    puts "spares: [dict size $used] spares used by the change in $::env(CHECK_MAPPING)"
+}
+
 # Sort the spare cells by cluster and kind
 # Spare flops are not dont_touch, so repair may size them; another drive of
 # the same scan flop at the same Vt is still a spare flop, and is listed.
@@ -177,6 +194,7 @@ proc tie_fault {iterm cluster} {
 
 # Check the gates, the ties and the flops' data inputs
 set tie_faults {}
+set logic_faults {}
 set open_faults {}
 set touch_faults {}
 set inputs 0
@@ -192,6 +210,25 @@ dict for {name entry} $spares {
                 set load [[$iterm getInst] getName]
                 if {![string match spare_${cluster}_* $load]} { lappend tie_faults "$name drives $load" }
             }
+        }
+        continue
+    }
+    if {[dict exists $used $name]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+            set net [$iterm getNet]
+            set pin "$name/[[$iterm getMTerm] getName]"
+            if {$net eq "NULL"} {
+                lappend logic_faults "$pin is open"
+            } elseif {[$iterm isInputSignal] && [net_driver $net] eq ""} {
+                lappend logic_faults "$pin is on [$net getName], which nothing drives"
+            } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] < 2 && ![llength [$net getBTerms]]} {
+                lappend logic_faults "$pin drives nothing"
+            }
+        }
+        if {$kind ne "flop" && ![$inst isDoNotTouch]} { lappend touch_faults $name }
+        if {$kind ne "flop" && [tie_fault [lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0] $cluster] eq ""} {
+            lappend logic_faults "$name keeps its first input on its tie"
         }
         continue
     }
@@ -217,6 +254,11 @@ dict for {name entry} $spares {
 }
 result inputs_tied [expr {![llength $tie_faults]}] "$inputs inputs, faults [faults_text $tie_faults]"
 result outputs_open [expr {![llength $open_faults]}] "faults [faults_text $open_faults]"
+if {[dict size $used]} {
+    set missing [lmap name [dict keys $used] { expr {[dict exists $spares $name] ? [continue] : $name} }]
+    result used_as_logic [expr {![llength $logic_faults] && ![llength $missing]}] \
+        "[dict size $used] used spares with every pin on a driven net, faults [faults_text [concat $logic_faults [lmap name $missing { string cat "$name is not in the layout" }]]]"
+}
 result gates_dont_touch [expr {![llength $touch_faults]}] "gates without dont_touch: [faults_text $touch_faults]"
 
 # Trace a clock pin to its port
@@ -436,7 +478,17 @@ result reach [expr {$cells > 0 && $beyond == 0}] \
 result registers_clocked [expr {![llength $register_faults]}] \
     "[dict size $registers] units and domains, faults [faults_text $register_faults]"
 
-# Check each unit's change against the clusters within reach of its registers
+# Count the used spares of a cluster and kind
+proc used_count {cluster kind} {
+    global used
+    set count 0
+    foreach name [dict keys $used] {
+        if {[string match spare_${cluster}_${kind}_* $name]} { incr count }
+    }
+    return $count
+}
+
+# Check each unit's change against the free spares within reach of its registers
 set change_limit [expr {$spare_change_reach ** 2}]
 set change_faults {}
 foreach key [lsort [dict keys $registers]] {
@@ -455,7 +507,7 @@ foreach key [lsort [dict keys $registers]] {
         set cluster_domain [lindex [dict get $centres $cluster] 2]
         dict for {kind count} [lindex [dict get $clusters $cluster] 5] {
             if {$kind eq "flop" && $cluster_domain ne $domain} continue
-            dict incr held $kind $count
+            dict incr held $kind [expr {$count - [used_count $cluster $kind]}]
         }
     }
     set short {}
@@ -470,7 +522,14 @@ foreach key [lsort [dict keys $registers]] {
     if {[llength $short]} { lappend change_faults "$unit $domain short of [join $short {, }]" }
     dict set near_clusters $key $near
 }
-result change_in_reach [expr {[dict size $registers] > 0 && ![llength $change_faults]}] "faults [faults_text $change_faults]"
+# A changed layout reports what is left
+# The sizing rule holds the field as it was made; once a change has taken
+# spares, the free ones near a unit are what the next change can use.
+if {[dict size $used]} {
+    puts "spares: not judged change_in_reach on a changed layout, free spares short of release 1.1's change: [faults_text $change_faults]"
+} else {
+    result change_in_reach [expr {[dict size $registers] > 0 && ![llength $change_faults]}] "faults [faults_text $change_faults]"
+}
 
 # Count the hclk spare flops within reach of the register file
 set fabric_key "u_regs hclk"
@@ -479,11 +538,11 @@ if {[info exists near_clusters] && [dict exists $near_clusters $fabric_key]} {
     foreach cluster [dict get $near_clusters $fabric_key] {
         if {[lindex [dict get $centres $cluster] 2] ne "hclk"} continue
         set kinds [lindex [dict get $clusters $cluster] 5]
-        if {[dict exists $kinds flop]} { incr fabric_flops [dict get $kinds flop] }
+        if {[dict exists $kinds flop]} { incr fabric_flops [expr {[dict get $kinds flop] - [used_count $cluster flop]}] }
     }
 }
 result fabric_flops [expr {$fabric_flops >= $spare_fabric_flops}] \
-    "$fabric_flops hclk spare flops within $spare_change_reach um of the register file's hclk registers, at least $spare_fabric_flops"
+    "$fabric_flops free hclk spare flops within $spare_change_reach um of the register file's hclk registers, at least $spare_fabric_flops"
 
 # Report the field's share of the synthesized cells
 set report [open $::env(CHECK_SYNTH_CELLS)]

@@ -289,7 +289,7 @@ compare-views:
 	@mkdir -p $(COMPARE_DIR)
 	@python3 scripts/compare_views.py --old $(COMPARE_OLD) --new $(COMPARE_NEW) --labels $(COMPARE_LABELS) --def $(COMPARE_DEF) \
 	  --pins $(PIN_TABLES_DIR) --scratch $(COMPARE_DIR)/pins --table $(COMPARE_DIR)/liberty.rst --top $(TOP) \
-	  $(if $(COMPARE_PORTS),--ports $(COMPARE_PORTS)) 2>&1 \
+	  $(if $(COMPARE_PORTS),--ports $(COMPARE_PORTS)) $(if $(COMPARE_HELD),--held $(COMPARE_HELD)) 2>&1 \
 	  | tee $(COMPARE_DIR)/compare.log
 
 # SLVT share by unit, a report for the run record

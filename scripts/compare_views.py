@@ -18,6 +18,8 @@ parser.add_argument("--table", required=True, help="reStructuredText file for th
 parser.add_argument("--top", default="gdynia_pa")
 parser.add_argument("--ports", nargs="+", default=["ahb_*", "irq"])
 parser.add_argument("--models", nargs="+", default=["func_ss", "func_tt", "func_ff", "shift_ss"])
+parser.add_argument("--held", nargs="+", default=[], help="ports whose arcs must not move")
+parser.add_argument("--held-tolerance", type=float, default=0.5, help="largest move of a held arc, ps")
 args = parser.parse_args()
 old_label, new_label = args.labels
 failures = []
@@ -280,6 +282,10 @@ for model in args.models:
         rows.append(cells)
         if old_value != new_value:
             changed.append(cells)
+        if any(fnmatch.fnmatchcase(key[0], pattern) for pattern in args.held):
+            if old_value is None or new_value is None or abs(new_value - old_value) > args.held_tolerance:
+                failures.append(f"{model} {key[0]} {key[2]} from {key[1]} moved: {old_value} in {old_label}, "
+                                f"{new_value} in {new_label}")
         largest = by_kind.setdefault(key[2], [None, None, 0.0])
         for column, value in ((0, old_value), (1, new_value)):
             if value is not None:

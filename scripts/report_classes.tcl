@@ -6,7 +6,9 @@
 # estimated or extracted wires).
 
 # Each class: name, kind (to: register data pins by cell pattern, from or to:
-# ports by pattern), patterns, and the checks it is read on
+# ports by pattern, through: the outputs of cells by pattern), patterns, and
+# the checks it is read on. Spare gates carry paths only once a metal-only
+# change has wired them.
 set path_classes {
     {lane_multiplier       to_cells   {g_lane*.u_lane.u_mul.*}                        setup}
     {factor_multiplier     to_cells   {u_twiddle.g_lane*.u_facgen.*}                  setup}
@@ -19,6 +21,7 @@ set path_classes {
     {axi_outputs           to_ports   {axi_aw* axi_w* axi_ar* axi_bready axi_rready} setup}
     {ahb_and_irq           ports      {ahb_* irq}                                     setup}
     {strip_stations        to_cells   {u_strip.* g_lane*.u_lane.operand_q*}          {setup hold}}
+    {spare_logic           through    {spare_*}                                       {setup hold}}
     {all_paths             all        {}                                              {setup hold}}
 }
 
@@ -56,6 +59,14 @@ proc class_worst {kind patterns delay corner} {
             if {![llength $ports]} { return {} }
             set paths [concat [find_timing_paths -from $ports -path_delay $delay {*}$scene] \
                 [find_timing_paths -to $ports -path_delay $delay {*}$scene]]
+        }
+        through {
+            set pins {}
+            foreach cell [get_cells -quiet $patterns] {
+                lappend pins {*}[get_pins -quiet "[get_full_name $cell]/Y"]
+            }
+            if {![llength $pins]} { return {} }
+            set paths [find_timing_paths -through $pins -path_delay $delay {*}$scene]
         }
         all {
             set paths [find_timing_paths -path_delay $delay {*}$scene]

@@ -11,12 +11,15 @@ ifneq ($(SPARES),)
 # for a copy of the layout that the check must refuse.
 SPARES_CHECK_ODB ?= $(FINAL_ODB)
 SPARES_CHECK_DIR ?= $(CHECKS_DIR)
+
+# A metal-only change names its mapping table, whose spares are judged as logic
+SPARES_MAPPING ?=
 SPARES_CHECK_TIMEOUT := 600
 
 check-spares:
 	@mkdir -p $(SPARES_CHECK_DIR)
 	@echo "spares: checking $(SPARES_CHECK_ODB)"
-	@$(FLOW_ENV) CHECK_ODB=$(SPARES_CHECK_ODB) CHECK_SYNTH_CELLS=$(SYNTH_DIR)/reports/cells.txt CHECK_SYNTH_AREA=$(SYNTH_DIR)/reports/area.txt \
+	@$(FLOW_ENV) CHECK_ODB=$(SPARES_CHECK_ODB) CHECK_MAPPING=$(SPARES_MAPPING) CHECK_SYNTH_CELLS=$(SYNTH_DIR)/reports/cells.txt CHECK_SYNTH_AREA=$(SYNTH_DIR)/reports/area.txt \
 	  timeout $(SPARES_CHECK_TIMEOUT) $(RUN) $(PNR) scripts/check_spares.tcl > $(SPARES_CHECK_DIR)/spares.log 2>&1; \
 	status=$$?; \
 	grep "^spares:" $(SPARES_CHECK_DIR)/spares.log | tee $(SPARES_CHECK_DIR)/spares.txt; \
@@ -30,9 +33,9 @@ check-spares:
 # Spare cell list handed over with the views
 SPARE_LIST := $(VIEWS_DIR)/$(TOP)_spares.csv
 
-$(SPARE_LIST): $(FINAL_ODB) scripts/spare_list.tcl
+$(SPARE_LIST): $(FINAL_ODB) scripts/spare_list.tcl $(SPARES_MAPPING)
 	@mkdir -p $(@D)
-	@$(FLOW_ENV) CHECK_ODB=$(FINAL_ODB) SPARE_LIST=$@ SPARE_LIST_COMMIT=$$(git describe --always --dirty 2>/dev/null || echo unknown) \
+	@$(FLOW_ENV) CHECK_ODB=$(FINAL_ODB) SPARE_MAPPING=$(SPARES_MAPPING) SPARE_LIST=$@ SPARE_LIST_COMMIT=$$(git describe --always --dirty 2>/dev/null || echo unknown) \
 	  $(RUN) $(PNR) scripts/spare_list.tcl > $(VIEWS_DIR)/spare_list.log 2>&1 \
 	  || { grep "^spare list:" $(VIEWS_DIR)/spare_list.log || tail -5 $(VIEWS_DIR)/spare_list.log; rm -f $@; exit 1; }
 	@grep "^spare list:" $(VIEWS_DIR)/spare_list.log

@@ -15,7 +15,8 @@ lec-rtl: $(SYNTH_NETLIST)
 
 # REVISION as the routed wiring sets it, against the interface document's ID table
 REVISION_DEF ?= $(BUILD)/finish/$(TOP).def
+REVISION_RELEASE ?= 2.1
 check-revision:
-	python3 scripts/check_revision.py --def $(REVISION_DEF) --table doc/interface.rst
+	python3 scripts/check_revision.py --def $(REVISION_DEF) --table doc/interface.rst --release $(REVISION_RELEASE)
 
 endif
