@@ -28,3 +28,4 @@ SIM_FILE_LIST = -f
 # Equivalence
 LEC = tools/lec.sh
 LEC_RTL = tools/lec_rtl.sh
+LEC_CHANGE = tools/lec_change.sh
