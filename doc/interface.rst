@@ -2,9 +2,11 @@
 Gdynia-PA interface
 ==========================
 
-This document gives what is seen at the ports and registers of ``gdynia_pa`` in release 1.1 (ID
-revision 0x02). Release 1.1 differs from release 1.0 only in its register file: see `Difference from
-release 1.0`_. The ports, pins, clocks, budgets and AXI traffic are the same. The top module has one
+This document gives what is seen at the ports and registers of ``gdynia_pa`` in release 2.2 (ID
+revision 0x03). Releases 1.1, 2.0 and 2.1 (revision 0x02) are release 2.2 without LOCK, and release
+1.0 also lacks the ERROR interrupt: see `Releases without LOCK`_ and `Difference from release 1.0`_.
+The ports, pins, budgets and AXI traffic are the same in every release; releases 2.0 to 2.2 run
+``clk`` at 833 ps. The top module has one
 parameter, LANES, which is 2 and changes only the block's speed and size. Budgets are the external
 input or output delay, from the specification's limits. Every ``axi_*`` and ``pt_*`` port is timed on
 ``clk``, and every ``ahb_*`` port and ``irq`` on ``hclk``.
@@ -131,7 +133,7 @@ writes. Reads never have side effects.
    ======  ============  ======  ==============  ======================================================
    Offset  Name          Access  Reset           Fields
    ======  ============  ======  ==============  ======================================================
-   0x000   ID            RO      0x4750_4102     identification, see `ID fields`_
+   0x000   ID            RO      0x4750_4103     identification, see `ID fields`_
    0x004   CTRL          WO      0               bit 0 START: 1 starts a block; reads 0
    0x008   STATUS        RO      see below       bit 0 BUSY, bit 1 DONE, bit 2 CORE_RESET,
                                                  bit 3 ABORTED, bit 4 AXI_ERROR
@@ -139,6 +141,9 @@ writes. Reads never have side effects.
    0x010   IRQ_STATUS    RW1C    0               bit 0 DONE, bit 1 ABORT, bit 2 ERROR
    0x014   LOGK          RW      0               bits 3:0, log2 k, stored as written, legal 6 to 10
    0x018   RLEN          RW      0               bits 11:0, r / 256, stored as written
+   0x01C   LOCK          RW      0               bit 0 LOCK: a write of 1 sets it, a write of 0 does
+                                                 nothing, only ``hresetn`` clears it; while it is
+                                                 set, OUT_LO and OUT_HI writes get ERROR
    0x020   KEY_LO        RW      0               key bits base, bits 31:5 (4:0 read 0)
    0x024   KEY_HI        RW      0               key bits base, bits 39:32 in bits 7:0
    0x028   SEED_LO       RW      0               seed bits base, as KEY_LO
@@ -159,6 +164,10 @@ its done. It is loaded together with DONE and is about 10 cycles shorter than th
 write to ``irq``. ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all three bits, as it
 stands after each ``hclk`` edge, so it follows a write to either register at the edge that stores the
 write.
+
+LOCK keeps a block's output away from an address that software set before it locked. Write the
+output base, then 1 to LOCK: from then on OUT_LO and OUT_HI keep their values until the next fabric
+reset, and every later block writes its output there. The other bases stay writable.
 
 ID fields
 ---------
@@ -238,7 +247,7 @@ two-cycle ERROR response and change nothing:
    ==========================================================  =========================================
    Access                                                      Outcome
    ==========================================================  =========================================
-   unmapped offset (0x01C, and 0x054 to 0xFFC)                 ERROR, read data 0
+   unmapped offset (0x054 to 0xFFC)                            ERROR, read data 0
    ``ahb_hsize`` other than word                               ERROR, even to a mapped register
    word access with ``ahb_haddr[1:0]`` not 0                   ERROR
    write to ID, STATUS or CYCLES                               ERROR
@@ -249,13 +258,16 @@ two-cycle ERROR response and change nothing:
    RLEN > 2^(2 LOGK - 8) - 1 (r > n - 256)
    write to LOGK, RLEN or a base register while BUSY           ERROR, the register and the running
                                                                block are unchanged
+   write to OUT_LO or OUT_HI while LOCK is set, or with a      ERROR, the output base is unchanged
+   LOCK write in its data phase
    ==========================================================  =========================================
 
-A write to CTRL is judged in its address phase, before its data arrive, so a write of 0 gets the same
-ERROR as a START in each of these cases. A write of 0 that gets OKAY does nothing. The configuration
-that is checked includes a write whose data phase ends at the same edge, so a START right after the
-last configuration write is judged on the new values. When several of these cases hold at once the
-response is the same ERROR, so their order is free. IRQ_EN and IRQ_STATUS are writable at any time.
+A write to CTRL is judged in its address phase, before its data arrive, so a write of 0 gets the
+same ERROR as a START in each of these cases. A write of 0 that gets OKAY does nothing. The
+configuration that is checked includes a write whose data phase ends at the same edge, so a START
+right after the last configuration write is judged on the new values. When several of these cases
+hold at once the response is the same ERROR, so their order is free. IRQ_EN, IRQ_STATUS and LOCK are
+writable at any time.
 
 Start and completion
 ====================
@@ -312,6 +324,22 @@ Where requests meet
        ERROR
    * - configuration write while CORE_RESET and not BUSY
      - OKAY, stored, used by the next START
+   * - LOCK write of 1, then an OUT_LO or OUT_HI write back to back
+     - the OUT write is judged on the new LOCK: ERROR, the base unchanged
+   * - LOCK write of 1, then OUT writes with idle cycles between
+     - each OUT write gets ERROR, the base unchanged
+   * - OUT_LO or OUT_HI write, then a LOCK write of 1 back to back
+     - the OUT write is stored, then LOCK is set
+   * - read of LOCK in the data phase of a LOCK write of 1
+     - returns 1
+   * - LOCK write of 0, or of 0xFFFF_FFFE
+     - OKAY, LOCK unchanged (0 stays 0, 1 stays 1)
+   * - LOCK write while BUSY, or while CORE_RESET
+     - OKAY, LOCK set; the running block keeps the base that it copied
+   * - LOCK access with ``ahb_hsize`` other than word
+     - ERROR, LOCK unchanged
+   * - START after LOCK
+     - the block writes its output to the base that was set before LOCK
    * - AXI read and write channels
      - independent, their order is free
    * - AXI write address and its data
@@ -357,7 +385,13 @@ specification derives these figures in its section "Resets".
    * - ``hresetn`` within about 3 ``hclk`` cycles after a START was accepted
      - the block may or may not run. Nothing is reported for it, and BUSY reads 1 while it runs.
    * - ``hresetn`` while idle, or after a finished block
-     - registers return to reset values. No event is raised and no block starts.
+     - registers return to reset values, LOCK included. No event is raised and no block starts.
+   * - ``rst_n`` alone with LOCK set
+     - LOCK stays set, and an OUT write in the first cycle after the reset gets ERROR.
+   * - functional use after scan shift
+     - every ``hclk`` register, LOCK included, holds shifted data until ``hresetn`` has been low,
+       and every ``clk`` register until ``rst_n`` has been low. Hold both resets at their minimum
+       lengths, ``hresetn`` first, as at power-up.
    * - ``hresetn`` during an AHB transfer
      - the transfer is lost. A write is not stored and a read returns 0. The AHB master, reset with
        it, does not wait for a response.
@@ -390,6 +424,12 @@ First access after a reset
    * - AXI after ``rst_n`` rises
      - every valid stays low until a block is started. ``axi_rready`` and ``axi_bready`` rise at the
        first ``clk`` edge after the core leaves reset.
+
+Releases without LOCK
+=====================
+
+Releases 1.1, 2.0 and 2.1 read ID 0x4750_4102. Offset 0x01C is unmapped there: any access gets
+ERROR with read data 0, and OUT_LO and OUT_HI are writable whenever the block is not BUSY.
 
 Difference from release 1.0
 ===========================

@@ -632,6 +632,17 @@ its own. After ``rst_n`` rises the core leaves reset two ``clk`` edges later and
 level after its quiet window, and STATUS.CORE_RESET reads 0 within 8 ``hclk`` cycles of the rise. The
 testbench checks that bound and runs every reset at the minimum length.
 
+After test
+----------
+
+Scan shift loads every flop on the chains, and every register of the file is on chain 7, so after
+``scan_mode`` has been 1 each ``hclk`` register holds shifted data until ``hresetn`` has been low,
+LOCK (release 2.2) included, and each ``clk`` register until ``rst_n`` has been low. A shifted
+``data_write`` can even commit a register write at the first functional edge. Before functional use
+after test, hold both resets low at the lengths above, in the power-up order: ``hresetn`` low for
+8 ``hclk`` cycles and 16 ``clk`` cycles before ``rst_n`` is released. The testbench's LOCK run does
+exactly this after a shift of 400 ``hclk`` cycles and then checks every reset value.
+
 Modes
 =====
 
@@ -1045,3 +1056,46 @@ runs any stage or check there, and ``make signoff-2.1`` signs it off). Its setti
 with ``flow/spares_2.1.tcl`` read last, and its ECO stage runs twice, the second round on the first
 round's extracted wires (``runs/spares-3.rst``, ``runs/spares-4.rst``). The grade's levers and constraints are unchanged, and the
 spare step is a no-op for releases 1.0, 1.1 and 2.0, which rebuild to their DEFs byte for byte.
+
+The output-base lock (release 2.2)
+==================================
+
+Release 2.2 is release 2.1's finished layout with one register added to the file, LOCK at offset
+0x01C (index 7), and REVISION 0x03 (ID 0x4750_4103). Everything else is release 2.1's: the function,
+the clocks, constraints and targets, the outline, pins and pin order, and every cell in its place.
+Its level is ``gdynia_pa_eco2`` (``signoff/gdynia_pa_eco2.toml``, which includes the grade's limits).
+
+LOCK. One ``hclk`` register, cleared by the synchronized fabric reset like every register of the
+file; ``rst_n`` alone leaves it as it is. A write with HWDATA[0] = 1 sets it and a write with 0
+changes nothing; the write is decoded in its data phase and accepted in every state, BUSY and
+CORE_RESET included, because it is not a CTRL write. A read returns LOCK in bit 0 and 0 elsewhere.
+While LOCK is set, OUT_LO and OUT_HI writes get ERROR and change nothing. The decision is made in the
+address phase from the state after the edge (``lock_next``), so an OUT write or a read of LOCK whose
+address phase meets the LOCK write's data phase sees the new LOCK, as a START is judged on a
+configuration write that ends at the same edge. A wrong HSIZE gets ERROR as anywhere else. After
+test, LOCK holds shifted data like the rest of the file until ``hresetn`` has been low (`After
+test`_). The interface document gives the register, its responses and where its requests meet.
+
+Metal-only change. The RTL change is a patch of release 2.1's sources (``eco/eco2/rtl.patch``,
+``runs/rtl-change-3.rst``), synthesized only as the reference netlist of the equivalence check. The
+layout is made in ``build/eco2`` from release 2.1's finished database by four stages in
+``eco/eco2`` (``make eco2-TARGET``, ``make signoff-2.2``):
+
+- the plan stage finds the register file's nets by function in release 2.1's netlist, maps each gate
+  of the change (``eco/eco2/change.tcl``, 33 gates and one flop) onto the nearest free spare, the
+  fixed ``hclk`` clusters first, and lists every existing net that the change touches with its
+  release 2.1 wiring;
+- the cells stage rewires the spares and REVISION bit 0 by query, clearing dont_touch on each cell
+  and net for the move and setting it again;
+- the routing stage reads the rewired DEF, holds every other net as special wiring, and routes the
+  touched nets on M2 to M4;
+- the splice stage writes their wiring into the rewired database, and the flow's finish stage
+  extracts, reports and streams it.
+
+No step adds, removes, moves or resizes a cell, and no repair runs. LOCK is the spare flop
+``spare_h01_flop_0``: its data input leaves its tie net, and its clock, scan enable and chain stay,
+so the tree and the chains are unchanged and LOCK is on chain 7. The change reaches M1 to M5 and
+the vias up to V4; three touched nets ran through V4 to M5 in release 2.1 and no local net stands in
+for them, so V5 and the layers above are held (``runs/eco2-1.rst``). The mask list handed over with
+the views names each GDS layer, changed or not.
+

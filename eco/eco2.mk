@@ -119,6 +119,23 @@ eco-route: $(ECO2_ROUTE_ODB)
 # The spares that the change took are judged as logic and marked in the list
 SPARES_MAPPING := $(ECO2_MAPPING)
 
+# Equivalence of the hand-off netlist with the RTL, in two proofs
+# Against the RTL directly the prover leaves the response registers' next
+# states undecided, since the change rebuilt their logic from spares, so the
+# hand-off netlist is proved equal to release 2.2's synthesized netlist, and
+# that netlist to the RTL. The LOCK flop is named after its register there
+# (tools/README.rst).
+LEC_CHANGE_DIR := $(BUILD)/lec_change
+.PHONY: lec-change
+lec-change: $(VIEWS_DIR)/$(TOP)_func_ss.lib $(SYNTH_NETLIST) $(ECO2_MAPPING)
+	$(RUN) $(LEC) $(TOP) $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(BUILD)/lec_synth "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_SOURCES)
+	@spare=$$(awk -F, '$$2 == "flop" { print $$3 }' $(ECO2_MAPPING)); \
+	register=$$(awk -F, '$$2 == "flop" { print "u_regs." $$1 }' $(ECO2_MAPPING)); \
+	register=$$(grep -o -m1 "$${register//./\\.}\$$[A-Za-z0-9_]*" $(SYNTH_NETLIST)) || { echo "lec-change: FAIL no register for $$spare"; exit 1; }; \
+	$(RUN) $(LEC_CHANGE) $(TOP) $(VIEWS_DIR)/$(TOP).v $(SYNTH_NETLIST) $(LEC_CHANGE_DIR) "$(SLOW_LIBS) $(MACRO_LIBS)" "$$spare=$$register"
+
+OWN_SIGNOFF_CHECKS := $(patsubst lec-final,lec-change,$(OWN_SIGNOFF_CHECKS))
+
 # Mask list of the change against release 2.1's layout
 # The change is routed on M2 to M4 and reaches the pins through V1; three
 # touched nets ran through V4 to M5 in release 2.1 and are routed anew below

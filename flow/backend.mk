@@ -82,9 +82,12 @@ $(FINAL_GDS): $(FINAL_ODB) scripts/stream_gds.py
 gds: $(FINAL_GDS)
 
 # Equivalence of the hand-off netlist
+# The synthesis stages are the prover's hints; a metal-only change names the
+# stages of the synthesis that its layout's netlist came from.
 LEC_FINAL_DIR := $(BUILD)/lec_final
+LEC_FINAL_STAGES ?= $(SYNTH_DIR)/stages
 lec-final: $(VIEWS_DIR)/$(TOP)_func_ss.lib
-	$(RUN) $(LEC) $(TOP) $(VIEWS_DIR)/$(TOP).v $(SYNTH_DIR)/stages $(LEC_FINAL_DIR) "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_SOURCES)
+	$(RUN) $(LEC) $(TOP) $(VIEWS_DIR)/$(TOP).v $(LEC_FINAL_STAGES) $(LEC_FINAL_DIR) "$(SLOW_LIBS) $(MACRO_LIBS)" $(RTL_SOURCES)
 
 # Hand-off views, one session a corner and mode
 # The timing models' constraints leave out the port drivers, which the model
@@ -136,31 +139,42 @@ layout-picture: $(FINAL_ODB)
 # Full sign-off from a clean checkout
 # Release 1.0, release 1.1 (the change on 1.0's finished layout), release 2.0
 # (the 1.2 GHz grade, whose frozen check reads 1.1's layout and whose views
-# are compared with 1.1's) and release 2.1 (the grade with the spare field,
-# checked against 2.0 in the same way). For each, every stage is rebuilt on a
-# content change, then the sign-off command runs in full and the project's
-# own checks after it. The 1.0 and 1.1 layouts and views are built first;
-# then releases 1.0 and 1.1 (on CPUS, logged in signoff_releases.log) and
-# releases 2.0 and 2.1 (on SIGNOFF_GRADE_CPUS, logged in signoff_grade.log)
-# are signed off in two lines side by side, each at THREADS threads, so that
-# no more than two sign-off runs share the memory. Each records its status,
-# so that all of them run, and the target fails if any of them failed.
+# are compared with 1.1's), release 2.1 (the grade with the spare field,
+# checked against 2.0 in the same way) and release 2.2 (the metal-only change
+# on 2.1's finished layout). For each, every stage is rebuilt on a content
+# change, then the sign-off command runs in full and the project's own checks
+# after it. The 1.0 and 1.1 layouts and views are built first. Then two lines
+# run side by side, each at THREADS threads, so that no more than two
+# sign-off runs share the memory: releases 1.0 and 1.1 (on CPUS, logged in
+# signoff_releases.log), and releases 2.0 and 2.1 (on SIGNOFF_GRADE_CPUS,
+# logged in signoff_grade.log). Release 2.2 follows 1.1 on the first line
+# once the second has built release 2.1's layout and views, which it
+# reports in spares.built. Each records its status, so that all of them
+# run, and the target fails if any of them failed.
 SIGNOFF_GRADE_CPUS ?= 8-14
 # Flags of the sign-off command for each side; two runs with --record at once
 # would both rewrite runs/signoff.csv, so give --record to one side only
 SIGNOFF_RELEASES_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
+SPARES_BUILT := $(BUILD)/spares.built
 signoff:
-	@rm -f $(BUILD)/signoff.failed
+	@rm -f $(BUILD)/signoff.failed $(SPARES_BUILT)
 	@$(MAKE) --no-print-directory eco1-gds eco1-views || { echo "signoff: the 1.0 and 1.1 layouts failed"; exit 1; }
 	@{ for target in signoff-1.0 signoff-1.1; do \
 	     $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
-	   done; } > $(BUILD)/signoff_releases.log 2>&1 & \
-	{ for target in signoff-2.0 signoff-2.1; do \
-	     $(MAKE) --no-print-directory $$target CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
-	   done; } > $(BUILD)/signoff_grade.log 2>&1; \
+	   done; \
+	   until [ -f $(SPARES_BUILT) ]; do sleep 30; done; \
+	   if [ "$$(cat $(SPARES_BUILT))" = built ]; then \
+	     $(MAKE) --no-print-directory signoff-2.2 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-2.2 failed"; echo signoff-2.2 >> $(BUILD)/signoff.failed; }; \
+	   else \
+	     echo "signoff: release 2.1's layout failed, so release 2.2 was not built"; echo signoff-2.2 >> $(BUILD)/signoff.failed; \
+	   fi; } > $(BUILD)/signoff_releases.log 2>&1 & \
+	{ $(MAKE) --no-print-directory signoff-2.0 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: signoff-2.0 failed"; echo signoff-2.0 >> $(BUILD)/signoff.failed; }; \
+	  if $(MAKE) --no-print-directory spares-views CPUS=$(SIGNOFF_GRADE_CPUS); then echo built > $(SPARES_BUILT); else echo failed > $(SPARES_BUILT); fi; \
+	  $(MAKE) --no-print-directory signoff-2.1 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: signoff-2.1 failed"; echo signoff-2.1 >> $(BUILD)/signoff.failed; }; \
+	} > $(BUILD)/signoff_grade.log 2>&1; \
 	wait; \
-	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log $(BUILD)/spares/signoff_full.log; \
+	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log $(BUILD)/spares/signoff_full.log $(BUILD)/eco2/signoff_full.log; \
 	if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(cat $(BUILD)/signoff.failed | tr '\n' ' ')"; exit 1; fi
 
 SIGNOFF_JOBS ?= 8
