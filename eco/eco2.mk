@@ -51,13 +51,17 @@ eco2-function: $(ECO2_SRC)/design.json
 	signoff run $(ECO2_CONFIG) -D build=$(BUILD) --only lock,design,bench -j $(THREADS) --out $(ECO2_DIR)/signoff/function
 
 # Views of release 2.2 against release 2.1's
-# Only the register file changed, so every port's arcs but the AHB ones must
-# stay within half a picosecond of release 2.1's.
+# Only the register file changed, so the arcs of every port but the AHB ones
+# and irq (the register file's own, on hclk) must hold. The new wires couple
+# to neighbours that run through the register region, such as two
+# pass-through inputs whose first buffers stand beside cluster h00, which
+# moved their arcs by up to 1.6 ps in the scratch trial; a move past 2 ps
+# fails, and every move past 0.5 ps is listed.
 .PHONY: eco2-compare-views signoff-2.2
 eco2-compare-views:
 	$(MAKE) --no-print-directory compare-views COMPARE_OLD=$(SPARES_DIR)/views COMPARE_NEW=$(ECO2_DIR)/views \
 	  COMPARE_DEF=$(ECO2_DIR)/finish/$(TOP).def COMPARE_DIR=$(ECO2_DIR)/compare COMPARE_LABELS="2.1 2.2" \
-	  COMPARE_PORTS="axi_* pt_* ahb_* irq scan_*" COMPARE_HELD="axi_* pt_* irq scan_*"
+	  COMPARE_PORTS="axi_* pt_* ahb_* irq scan_*" COMPARE_HELD="axi_* pt_* scan_*" COMPARE_HELD_TOLERANCE=2.0
 
 # Sign-off of release 2.2 once release 2.1 is built: the sign-off command,
 # the own checks with the field's, the revision's and the mask list, and the

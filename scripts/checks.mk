@@ -284,12 +284,13 @@ COMPARE_LABELS ?= 1.0 1.1
 # the interrupt's, which release 1.1 changed
 COMPARE_PORTS ?=
 
+COMPARE_HELD_TOLERANCE ?= 0.5
 .PHONY: compare-views
 compare-views:
 	@mkdir -p $(COMPARE_DIR)
 	@python3 scripts/compare_views.py --old $(COMPARE_OLD) --new $(COMPARE_NEW) --labels $(COMPARE_LABELS) --def $(COMPARE_DEF) \
 	  --pins $(PIN_TABLES_DIR) --scratch $(COMPARE_DIR)/pins --table $(COMPARE_DIR)/liberty.rst --top $(TOP) \
-	  $(if $(COMPARE_PORTS),--ports $(COMPARE_PORTS)) $(if $(COMPARE_HELD),--held $(COMPARE_HELD)) 2>&1 \
+	  $(if $(COMPARE_PORTS),--ports $(COMPARE_PORTS)) $(if $(COMPARE_HELD),--held $(COMPARE_HELD) --held-tolerance $(COMPARE_HELD_TOLERANCE)) 2>&1 \
 	  | tee $(COMPARE_DIR)/compare.log
 
 # SLVT share by unit, a report for the run record

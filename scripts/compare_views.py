@@ -262,6 +262,7 @@ rst = [
     "",
 ]
 changes = 0
+held_moves = []
 for model in args.models:
     name = f"{args.top}_{model}.lib"
     old_arcs = arcs(pathlib.Path(args.old) / name)
@@ -286,6 +287,8 @@ for model in args.models:
             if old_value is None or new_value is None or abs(new_value - old_value) > args.held_tolerance:
                 failures.append(f"{model} {key[0]} {key[2]} from {key[1]} moved: {old_value} in {old_label}, "
                                 f"{new_value} in {new_label}")
+            elif abs(new_value - old_value) > 0.5:
+                held_moves.append(f"{model} {key[0]} {key[2]} {new_value - old_value:+.2f}")
         largest = by_kind.setdefault(key[2], [None, None, 0.0])
         for column, value in ((0, old_value), (1, new_value)):
             if value is not None:
@@ -318,6 +321,12 @@ pathlib.Path(args.table).parent.mkdir(parents=True, exist_ok=True)
 pathlib.Path(args.table).write_text("\n".join(rst))
 print(f"compare: wrote {args.table}, {changes} arcs changed or in one release only")
 
+if args.held:
+    print(f"compare: held ports {' '.join(args.held)}: {len(held_moves)} arcs moved by more than 0.5 ps and "
+          f"none by more than {args.held_tolerance} ps" if not failures else
+          f"compare: held ports {' '.join(args.held)}: {len(failures)} arcs moved by more than {args.held_tolerance} ps")
+    for move in held_moves:
+        print(f"compare: held arc moved {move} ps")
 if failures:
     fail(", ".join(failures))
 print(f"compare: pass, the abstract and the pin tables of {new_label} equal {old_label}'s")
