@@ -267,17 +267,17 @@ on the spare field. G-3 to G-5 come from the review of release 2.0.
      - high
      - Only grid clusters inside the fabric clock's register region (44 x 42 um) were to get ``hclk`` flops, and a grid with the 30 um reach puts 0 to 2 points there; with fewer than two, a change of release 1.1's size has no ``hclk`` flops to take, and release 2.2's LOCK would need a new cell.
      - Three fixed clusters in the region, each with two ``hclk`` flops; the sizing rule asks for at least four ``hclk`` flops within 60 um of the register file.
-     - The field's own check (``make spares-check-spares``: counts by domain, ``hclk`` flops within 60 um of the register file), seen to fail on a copy of the layout without the fixed clusters (``runs/spares-3.rst``), and in the full run (``runs/spares-5.rst``); release 2.2's frozen ``base_layers`` in the job that follows
+     - The field's own check (``make spares-check-spares``: counts by domain, ``hclk`` flops within 60 um of the register file), seen to fail on a copy of the layout without the fixed clusters (``runs/spares-3.rst``), and in the full run (``runs/spares-5.rst``); release 2.2 took LOCK from a fixed cluster's flop with ``base_layers`` kept (``runs/eco2-2.rst``)
    * - ER-2
      - medium
      - Spare flops left off the chains fail the placed-design check and the scan shift simulation, which count every scan flop; stitched with the scan enable tied low, each chain would shift constants from its spare onward.
      - Spare flops are stitched into their clock's chains with their scan enable on the ``scan_en`` tree and their data input tied low.
-     - ``make check-floorplan`` (every scan flop on a chain), ``make check-scan-shift`` on all eight chains and the field's own check (each spare flop on its domain's tree, on ``scan_en`` and on its chain) on release 2.1 (``runs/spares-3.rst``, ``runs/spares-5.rst``); release 2.2 in the job that follows
+     - ``make check-floorplan`` (every scan flop on a chain), ``make check-scan-shift`` on all eight chains and the field's own check (each spare flop on its domain's tree, on ``scan_en`` and on its chain) on release 2.1 (``runs/spares-3.rst``, ``runs/spares-5.rst``); on release 2.2 with LOCK on chain 7 (``runs/eco2-2.rst``)
    * - ER-3
      - medium
      - A LOCK set by CTRL bit 1 is refused while BUSY, in CORE_RESET or with an illegal configuration, which holds after ``hresetn``, so boot code could not set it.
      - LOCK is a register of its own at the unmapped offset 0x01C, accepted in every state; an OUT_LO or OUT_HI write that meets the LOCK write's data phase is judged on the new LOCK.
-     - Release 2.2's testbench, in the job that follows; release 2.1 holds no LOCK
+     - Release 2.2's testbench (``eco/eco2/tb.patch``: LOCK set while BUSY and in CORE_RESET, the OUT write in the next transfer, ``hresetn`` clearing LOCK) on RTL and on the netlists in sign-off (``runs/eco2-2.rst``)
    * - ER-4
      - low
      - The cluster mix named a 2:1 mux, which the kit's 7.5-track library does not have.
@@ -298,3 +298,43 @@ on the spare field. G-3 to G-5 come from the review of release 2.0.
      - In ``func`` mode the ``hclk``-referenced arrival of ``scan_en`` is judged at the ``clk`` registers under the one-period crossing bound, and that cross term, not the ``clk`` budget, needed the SLVT tree.
      - No constraint changes in release 2.1. The specification says what the cross term stands for, and the README keeps it among the weaknesses.
      - The specification's section "Speed grade 1.2 GHz (release 2.0)"; the ``scan_en`` class row of every judged run of release 2.1
+
+The metal-only change (release 2.2)
+===================================
+
+The plan's metal-only change was reviewed against the requirements, the register file's RTL, the
+interface document and the spare field's settings, across ordinary operation, limits, mode changes
+and the budgets. The address-phase decision on the forwarded LOCK, the two-cycle ERROR, wrong sizes,
+BUSY and CORE_RESET were found sound, with about 0.93 ns of ``hclk`` budget and 48 gates and 6 flops
+in the fixed clusters against the change's needs. G-6 comes from the review of release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - MR-1
+     - medium
+     - Scan shift loads LOCK without ``hresetn``: with LOCK set, 340 ``hclk`` cycles of shift with ``scan_in[7]`` low clear it, and an OUT_LO write is then stored. Every register of the file is loaded the same way, and a shifted ``data_write`` commits a write.
+     - LOCK stays on chain 7 like every register of the file. The specification's section "After test" states that after ``scan_mode`` every ``hclk`` register, LOCK included, holds shifted data until ``hresetn`` has been low, with the reset lengths needed; the bench shows it.
+     - Release 2.2's bench: the LOCK run's scan case (LOCK set, 400 cycles of shift, both resets at the minimum length, then the reset values and an OUT write), on RTL and on the final netlist in sign-off (``runs/eco2-2.rst``)
+   * - MR-2
+     - medium
+     - The bench still treated 0x01C as unmapped and the ID as 0x4750_4102: its random writes there expect ERROR, and with bit 0 set such a write sets LOCK, after which every OUT write of the run gets ERROR.
+     - ``eco/eco2/tb.patch``: ID 0x4750_4103, 0x01C off the unmapped list (0x07C takes its place) and off the random writes, and the LOCK cases; the interface document's register map, responses and meeting cases gain LOCK.
+     - Release 2.2's bench in sign-off (``runs/eco2-2.rst``); the LOCK cases fail on release 2.1's RTL (``runs/rtl-change-3.rst``)
+   * - MR-3
+     - low
+     - The spares and the revision pair are dont_touch, which stops a reconnection (ODB-0370).
+     - The cells stage clears dont_touch on each cell and net of its moves and sets it again after (dont_touch is not in the DEF, so the frozen check is unaffected).
+     - The cells stage's run (``eco/eco2/cells.tcl``, ``runs/eco2-2.rst``) and the field's check, which finds every used gate dont_touch
+   * - G-6
+     - low
+     - Hold repair put two buffers (55 ps) on the shared AXI ready net, which took the AXI ready class from +28.8 ps to +4.9 ps.
+     - A metal-only change cannot remove them, and release 2.2 leaves them. The integration notes say that the next re-layout should mend hold on the capturing branch alone; the README keeps the finding among the weaknesses.
+     - Release 2.2's class table (AXI ready class unchanged, ``runs/eco2-2.rst``)
+

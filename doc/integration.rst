@@ -659,6 +659,103 @@ bit to its tie-low cell (REVISION 0x02). To change a bit, move the bit's net fro
 one cell of its pair to the other's, on M1 and M2 inside the pair. REVISION 0x03 moves bit 0 alone.
 ``make spares-check-revision`` reads the value that the wiring gives from the routed DEF.
 
+The metal-only change (release 2.2)
+===================================
+
+Release 2.2 is release 2.1's finished layout with LOCK and REVISION 0x03, made in metal alone: every
+cell keeps its master, place and Vt, fill included, and the clock trees, outline, pins and pin
+order are release 2.1's. A top that holds release 2.1 takes release 2.2 by its new GDS, netlist,
+parasitics and timing models; the abstract and the pin tables do not change.
+
+What changed
+------------
+
+The change took 33 spare gates and one spare flop from the three fixed ``hclk`` clusters in the
+register region and from g22 below it (``runs/eco2-1.rst`` has the mapping, gate by gate). LOCK is
+``spare_h01_flop_0``, on chain 7 where it stood. REVISION bit 0 moved to
+``u_regs.u_revision.g_bit[0].u_high``.
+
+.. table:: Spares used by release 2.2
+
+   =======  =====  =================================================================================
+   Cluster  Cells  Spares (the change's gate)
+   =======  =====  =================================================================================
+   h00      8      inv_0 (legal_bus_high), inv_1 (legal_late), nand2_0 (out_locked_n), nand2_1
+                   (legal), nor2_0 (hresp_next), nor2_1 (read_lock), nor2_2 (hresp_hold_n), nor2_3
+                   (lock_access_low)
+   h01      10     ao22_0 (lock_index_low), ao22_1 (lock_access_base), ao22_2 (out_write_decide),
+                   ao22_3 (lock_access_index), flop_0 (lock), nand2_0 (legal_captured_n), nand2_1
+                   (legal_bus_n), nor2_0 (lock_index_upper), nor2_1 (legal_captured), nor2_2
+                   (legal_bus_low)
+   h02      13     ao22_0 (lock_access), ao22_1 (hreadyout_next), ao22_2 (hrdata_0_next), ao22_3
+                   (data_write_next), inv_0 (lock_write_n), inv_1 (out_refused_n), nand2_0
+                   (out_write_n), nand2_1 (read_lock_n), nor2_0 (out_write_index), nor2_1
+                   (out_refused), nor2_2 (out_write_low), nor2_3 (lock_write), oai22_0 (lock_next)
+   g22      3      ao22_0 (lock_index_high), nand2_0 (lock_data_n), nand2_1 (lock_index_n)
+   =======  =====  =================================================================================
+
+Each spare is named ``spare_<cluster>_<kind>_<index>``. 69 nets were routed anew: the 33 that the
+change makes, and 36 existing nets that gained or lost a pin (the register file's decode and
+next-state nets, the used spares' tie nets, LOCK's chain net and the two nets of the revision pair).
+Every other net kept its wiring.
+
+.. table:: Masks of release 2.2 against release 2.1 (``gdynia_pa_masks.csv`` in release 2.2's views)
+
+   ===============================  =========================================================
+   Layers                           Release 2.2
+   ===============================  =========================================================
+   V1, M2, V2, M3, V3, M4           changed: the change's wiring and the touched nets
+   V4, M5                           changed: three touched nets left their V4 and M5 shapes
+   base layers, M1                  unchanged (the new V1 vias land on the cells' own pins)
+   V5 to V8, M6 to M9               unchanged
+   ===============================  =========================================================
+
+Timing at the ports
+-------------------
+
+Release 2.2's insertion delays are release 2.1's within 0.1 ps (``clk`` 186.9 ps mean at SS,
+``hclk`` 86.3 ps), so a top balanced to release 2.1 needs no change. The table gives the ports whose
+figures moved; every other figure of release 2.1's tables stands. The figures were measured by
+``make eco2-insertion-report`` in the full run (``runs/eco2-2.rst``). Times are in ps.
+
+.. table:: Release 2.2 against release 2.1: port timing that moved
+
+   ==================================  ======  =============  =============
+   Figure                              Corner  Release 2.1    Release 2.2
+   ==================================  ======  =============  =============
+   ``ahb_*`` inputs, latest arrival    SS      1337.0         1222.5
+   ``ahb_*`` inputs, latest arrival    TT      1528.7         1450.8
+   ``ahb_*`` inputs, latest arrival    FF      1634.9         1580.4
+   ``ahb_*`` outputs, least / largest  SS      192.6 / 281.1  192.7 / 280.7
+   ``irq``, least / largest            SS      221.2 / 257.1  222.4 / 258.4
+   ``irq``, least / largest            FF      125.9 / 144.7  126.5 / 145.3
+   ``pt_in_*`` inputs, earliest        FF      93.8           93.4
+   ==================================  ======  =============  =============
+
+The AHB inputs' latest arrival (the budget that their paths leave inside the block) is 114.5 ps
+shorter at SS, because the new address-phase paths through the spares reach the response
+registers. The AHB input budget of 1.0 ns is still met: the worst ``hclk`` path keeps +121.9 ps at
+SS. ``make eco2-compare-views`` compares the views with release 2.1's: the abstract and the pin
+tables are equal; the AHB and ``irq`` arcs may move; the AXI, pass-through and scan arcs moved by at
+most 1.6 ps, on two pass-through inputs whose first buffers stand beside cluster h00 and couple to
+the new wires.
+
+Hold repair in release 2.1 put two buffers (55 ps) on the shared AXI ready net, which leaves the AXI
+ready class at +4.9 ps. A metal-only change cannot take them out, so release 2.2 keeps them; the next
+re-layout should mend hold on the capturing branch alone.
+
+The next change
+---------------
+
+A later metal-only change starts from release 2.2's spare list (``gdynia_pa_spares.csv`` in its
+views). Its last column names the gate that took each used spare, and ``free`` for the rest; take
+only free spares. Near the register file the change used most of the fixed clusters: within 60 um
+of the fabric clock's reset synchronizer 8 inverters, 4 NAND2, 13 NOR2, 15 AO22 and 5 ``hclk``
+flops are left, fewer than a change of release 1.1's size needs (9, 9, 20 and 22 gates), so such a
+change there also takes clusters farther off. The field's own check on release 2.2 judges the used
+spares as logic and reports what is left by unit and domain. The tie nets, chains and trees of the
+free spares are as in release 2.1.
+
 Scan
 ====
 
@@ -691,6 +788,8 @@ chains as they are.
 .. include:: bank_latency_2.0.rst
 
 .. include:: bank_latency_2.1.rst
+
+.. include:: bank_latency_2.2.rst
 
 Hand-off views
 ==============

@@ -2,11 +2,13 @@
 Gdynia-PA releases
 ==================
 
-Gdynia-PA has four releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
+Gdynia-PA has five releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
 1.0, as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and
 budgets. Release 2.0 is release 1.1's function closed with the core clock at 1.2 GHz (833 ps), with a
 new placement and clock tree in release 1.1's outline, pins and pin order. Release 2.1 is release 2.0
-laid out anew with a spare field and revision cells, ready for a metal-only change.
+laid out anew with a spare field and revision cells, ready for a metal-only change, and release 2.2
+is that change: the output-base lock and REVISION 0x03, wired from release 2.1's spares on its
+finished layout.
 
 .. table:: Releases
 
@@ -71,6 +73,20 @@ DEF and keeps the pins, the pin order and the outline. The function, register ma
 and interface document are release 1.1's, so software cannot tell the grade from release 1.1 and
 needs no change.
 
+Release 2.2
+===========
+
+Release 2.2 adds LOCK, a register at 0x01C that refuses later writes to the output base, and reads ID
+0x4750_4103. It is release 2.1's finished layout changed in metal alone: 33 spare gates and one
+spare flop are rewired and REVISION bit 0 moves to its pair's tie-high cell, with no cell added,
+removed, moved or resized, fill included, and with release 2.1's clock tree, outline, pins and pin
+order. The change reaches V1 to V4 and M2 to M5; M6 to M9 and V5 to V8 are held. It is built in
+``build/eco2`` from release 2.1's finished database by the stages in ``eco/eco2`` (``runs/eco2-1.rst``),
+from release 2.1's sources with ``eco/eco2/rtl.patch`` and the bench with ``eco/eco2/tb.patch``
+(``runs/rtl-change-3.rst``). Its sign-off configuration is ``signoff/gdynia_pa_eco2.toml``, which
+includes the grade's locked limits; its ``[frozen]`` table starts from the release 2.1 DEF. Software
+that never writes 0x01C sees release 2.1, but for the ID.
+
 Release 2.1
 ===========
 
@@ -89,15 +105,19 @@ Views handed over
 =================
 
 ``make views`` builds the 1.0 views into ``build/views``, ``make eco1-views`` the 1.1 views into
-``build/eco1/views``, ``make grade-views`` the 2.0 views into ``build/g1200/views`` and ``make
-spares-views`` the 2.1 views, with the spare list, into ``build/spares/views``; none is committed.
+``build/eco1/views``, ``make grade-views`` the 2.0 views into ``build/g1200/views``, ``make
+spares-views`` the 2.1 views, with the spare list, into ``build/spares/views``, and ``make
+eco2-views`` the 2.2 views, with the spare list and the mask list, into ``build/eco2/views``; none
+is committed.
 Each set is read back by ``make check-views`` (the grade's by ``make grade-check-views``, release
 2.1's by ``make spares-check-views``):
 the LEF against the GDS, and each of the four timing models against flat routed timing. ``make
 compare-views`` shows that the 1.1 abstract and pin tables equal 1.0's and lists every changed timing
 arc of ``ahb_*`` and ``irq``; ``make grade-compare-views`` compares 2.0's with 1.1's in the same way and
-lists the changed arcs of every port group, and ``make spares-compare-views`` compares 2.1's with
-2.0's. The integration notes explain how to use each view.
+lists the changed arcs of every port group, ``make spares-compare-views`` compares 2.1's with
+2.0's, and ``make eco2-compare-views`` 2.2's with 2.1's, holding the arcs of every port group but the
+AHB ports and ``irq``. Release 2.2's hand-off netlist is proved equal to its RTL by ``make
+eco2-lec-change``. The integration notes explain how to use each view.
 
 .. table:: Views of each release
 
@@ -116,23 +136,30 @@ lists the changed arcs of every port group, and ``make spares-compare-views`` co
    Constraints                                       ``gdynia_pa_func.sdc``, ``gdynia_pa_shift.sdc``,
                                                      the same in 1.0 and 1.1; 2.0's and 2.1's with the
                                                      833 ps clock and the bounds derived from it
-   Spare list (release 2.1)                          ``gdynia_pa_spares.csv``: every spare cell's
-                                                     name, kind, cell, clock domain, cluster and place;
+   Spare list (releases 2.1 and 2.2)                 ``gdynia_pa_spares.csv``: every spare cell's
+                                                     name, kind, cell, clock domain, cluster, place
+                                                     and use (the gate that took it, or ``free``);
                                                      ``doc/spares_2.1.png`` (committed) shows the field
+   Mask list (release 2.2)                           ``gdynia_pa_masks.csv``: every GDS layer with its
+                                                     shapes in 2.1 and 2.2, the area of their
+                                                     difference and whether it changed;
+                                                     ``doc/eco2_change.png`` (committed) shows the
+                                                     change
    Pin order (committed)                             ``doc/pins/pins_west.rst``, ``pins_east.rst``,
                                                      ``pins_south.rst``, ``pins_north.rst``, the same
                                                      in all releases
    Bank latency note (committed)                     ``doc/bank_latency.rst``, measured on the 1.1
                                                      layout; 1.0 gave the same latencies and station
-                                                     slacks within 0.1 ps; ``doc/bank_latency_2.0.rst``
-                                                     and ``doc/bank_latency_2.1.rst`` measured on the
-                                                     2.0 and 2.1 layouts
+                                                     slacks within 0.1 ps; ``doc/bank_latency_2.0.rst``,
+                                                     ``doc/bank_latency_2.1.rst`` and
+                                                     ``doc/bank_latency_2.2.rst`` measured on the 2.0,
+                                                     2.1 and 2.2 layouts
    ================================================  ==================================================
 
 Listed misses
 =============
 
 None: no check failed in any release, and the open-items list (``signoff/pending`` for releases 1.0
-and 1.1, ``tb/pending`` since the testbench was locked for release 2.0, also for release 2.1) is
-empty. The known weaknesses
+and 1.1, ``tb/pending`` since the testbench was locked for release 2.0, also for releases 2.1 and
+2.2) is empty. The known weaknesses
 that no check fails are listed in the README.

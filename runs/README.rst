@@ -33,6 +33,7 @@ spares-3    2       sign-off    +4.7     0     +14.9 at FF      0           0   
 spares-4    2       sign-off    +4.9     0     +15.1 at FF      0           n/a   41,247
 spares-5    2       sign-off    +4.9     0     +15.1 at FF      0           0     41,247
 release-4   2       release     +4.9     0     +15.1 at FF      0           0     41,247
+eco2-2      2       sign-off    +5.0     0     +15.1 at FF      0           0     41,247
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -67,3 +68,9 @@ failed only the sign-off ``electrical`` check; ``spares-4`` the third, whose
 sign-off ran only the checks that its change could move; and ``spares-5``
 the full run of ``make signoff`` that signed off all four releases;
 ``release-4.rst`` records the release run of 2.1.
+
+``eco2-1`` is the plan of release 2.2's metal-only change and holds no run; its scratch trials are
+noted in it. ``eco2-2`` is the full run of ``make signoff`` that signed off all five releases, with
+releases 2.1 and 2.2 signed off by their own targets in the same build folder after the disk filled;
+its figures are release 2.2's.
+

@@ -41,6 +41,20 @@ gdynia_pa_eco1,setup_slack_ns,0.035612
 gdynia_pa_eco1,synth_cells,60935
 gdynia_pa_eco1,timed_endpoints,92286
 gdynia_pa_eco1,wire_length_um,1.11125e+06
+gdynia_pa_eco2,bench_block4k_cycles,49023
+gdynia_pa_eco2,cell_area_um2,13544.2
+gdynia_pa_eco2,core_area_um2,69816
+gdynia_pa_eco2,die_area_um2,72260.8
+gdynia_pa_eco2,excepted_endpoints,35296
+gdynia_pa_eco2,exceptions,14
+gdynia_pa_eco2,hold_slack_ns,0.015072
+gdynia_pa_eco2,max_delays_ns,0.833
+gdynia_pa_eco2,period_ns,0.833
+gdynia_pa_eco2,power_mw,207.213
+gdynia_pa_eco2,setup_slack_ns,0.004973
+gdynia_pa_eco2,synth_cells,61671
+gdynia_pa_eco2,timed_endpoints,92432
+gdynia_pa_eco2,wire_length_um,1.13785e+06
 gdynia_pa_spares,bench_block4k_cycles,49023
 gdynia_pa_spares,cell_area_um2,13544.2
 gdynia_pa_spares,core_area_um2,69816
