@@ -15,6 +15,16 @@ finished layout.
    =======  ===========  =====================================================================
    Release  Commit       Verdicts
    =======  ===========  =====================================================================
+   2.2      ``eee584a``  ``make signoff`` on a clean checkout of ``ee76857`` (the same
+                         sources) rebuilt releases 1.0 to 2.1 to their DEFs and signed off
+                         1.0, 1.1 and 2.0; after the disk filled, ``make signoff-2.1`` and
+                         ``make signoff-2.2`` in the same build folder: ``SIGNOFF PASS
+                         gdynia_pa_eco2: 29 passed``, none pending, every own check passed,
+                         the mask list, the spare field's check and the revision's among
+                         them (``runs/eco2-2.rst``); the sign-off command's release run on
+                         ``eee584a``: ``SIGNOFF PASS gdynia_pa_eco2: 30 passed; not
+                         applicable: antenna, rebuilt, levels, faults``
+                         (``runs/release-5.rst``)
    2.1      ``ab0ab56``  ``make signoff`` on a clean checkout of ``d46dace`` (the same
                          sources): ``SIGNOFF PASS gdynia_pa_spares: 29 passed``, none
                          pending, every own check passed, the spare field's and the

@@ -34,6 +34,7 @@ spares-4    2       sign-off    +4.9     0     +15.1 at FF      0           n/a 
 spares-5    2       sign-off    +4.9     0     +15.1 at FF      0           0     41,247
 release-4   2       release     +4.9     0     +15.1 at FF      0           0     41,247
 eco2-2      2       sign-off    +5.0     0     +15.1 at FF      0           0     41,247
+release-5   2       release     +5.0     0     +15.1 at FF      0           0     41,247
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -72,5 +73,5 @@ the full run of ``make signoff`` that signed off all four releases;
 ``eco2-1`` is the plan of release 2.2's metal-only change and holds no run; its scratch trials are
 noted in it. ``eco2-2`` is the full run of ``make signoff`` that signed off all five releases, with
 releases 2.1 and 2.2 signed off by their own targets in the same build folder after the disk filled;
-its figures are release 2.2's.
+its figures are release 2.2's; ``release-5.rst`` records the release run of 2.2.
 
