@@ -81,7 +81,7 @@ cells-by-unit: $(SYNTH_DIR)/inputs.md5
 FLOW_SETTINGS ?=
 FLOW_INPUTS ?=
 FLOW_ENV = FLOW_TOP=$(TOP) FLOW_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" FLOW_SDC=$(FUNC_SDC) FLOORPLAN_CELL_AREA=$(FLOORPLAN_CELL_AREA) FLOW_SETTINGS="$(FLOW_SETTINGS)"
-FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/vt_cones.tcl flow/signal_tree.tcl flow/regions.tcl flow/spare_field.tcl scripts/report_classes.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOW_INPUTS)
+FLOW_COMMON := flow/settings.tcl flow/load.tcl flow/vt_cones.tcl flow/signal_tree.tcl flow/regions.tcl flow/spare_field.tcl flow/hold_branches.tcl scripts/report_classes.tcl $(FUNC_SDC) $(FLOW_SETTINGS) $(FLOW_INPUTS)
 FLOOR_DIR := $(BUILD)/floorplan
 PLACE_DIR := $(BUILD)/place
 
@@ -199,3 +199,4 @@ include eco/eco1.mk
 include flow/grade.mk
 include flow/spares.mk
 include eco/eco2.mk
+include flow/lp.mk
