@@ -140,41 +140,58 @@ layout-picture: $(FINAL_ODB)
 # Release 1.0, release 1.1 (the change on 1.0's finished layout), release 2.0
 # (the 1.2 GHz grade, whose frozen check reads 1.1's layout and whose views
 # are compared with 1.1's), release 2.1 (the grade with the spare field,
-# checked against 2.0 in the same way) and release 2.2 (the metal-only change
-# on 2.1's finished layout). For each, every stage is rebuilt on a content
-# change, then the sign-off command runs in full and the project's own checks
-# after it. The 1.0 and 1.1 layouts and views are built first. Then two lines
-# run side by side, each at THREADS threads, so that no more than two
-# sign-off runs share the memory: releases 1.0 and 1.1 (on CPUS, logged in
-# signoff_releases.log), and releases 2.0 and 2.1 (on SIGNOFF_GRADE_CPUS,
-# logged in signoff_grade.log). Release 2.2 follows 1.1 on the first line
-# once the second has built release 2.1's layout and views, which it
-# reports in spares.built. Each records its status, so that all of them
-# run, and the target fails if any of them failed.
+# checked against 2.0 in the same way), release 2.2 (the metal-only change
+# on 2.1's finished layout) and release 3.0 (the low-power respin, checked
+# against 2.2). For each, every stage is rebuilt on a content change, then
+# the sign-off command runs in full and the project's own checks after it.
+# The 1.0 and 1.1 layouts and views are built first. Then two lines run side
+# by side, each at THREADS threads, so that no more than two sign-off runs
+# share the memory: releases 1.0, 1.1 and 3.0 (on CPUS, logged in
+# signoff_releases.log), and releases 2.0, 2.1 and 2.2 (on
+# SIGNOFF_GRADE_CPUS, logged in signoff_grade.log). The second line builds
+# the layouts and views of 2.1 and 2.2 before it signs off 2.1, and reports
+# them in eco2.built; release 3.0's sign-off waits for that, since its frozen
+# check reads 2.2's DEF. Each records its status, so that all of them run,
+# and the target fails if any of them failed.
+# The run needs about SIGNOFF_SPACE_GB of free space in the build folder
+# (release 2.2's full run filled 45 GB before the disk ran out), so it
+# checks that first and writes what it took at the end.
 SIGNOFF_GRADE_CPUS ?= 8-14
+SIGNOFF_SPACE_GB ?= 60
 # Flags of the sign-off command for each side; two runs with --record at once
 # would both rewrite runs/signoff.csv, so give --record to one side only
 SIGNOFF_RELEASES_FLAGS ?= $(SIGNOFF_FLAGS)
 SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
-SPARES_BUILT := $(BUILD)/spares.built
+ECO2_BUILT := $(BUILD)/eco2.built
 signoff:
-	@rm -f $(BUILD)/signoff.failed $(SPARES_BUILT)
+	@mkdir -p $(BUILD)
+	@free=$$(df -P -BG $(BUILD)/ | awk 'NR == 2 { sub("G", "", $$4); print $$4 }'); \
+	if [ -z "$$free" ] || [ "$$free" -lt $(SIGNOFF_SPACE_GB) ]; then \
+	  echo "signoff: FAIL $${free:-no} GB free in $(BUILD), and the run needs $(SIGNOFF_SPACE_GB) GB"; exit 1; \
+	fi; \
+	echo "signoff: $$free GB free in $(BUILD), the run needs $(SIGNOFF_SPACE_GB) GB"
+	@rm -f $(BUILD)/signoff.failed $(ECO2_BUILT)
+	@used=$$(du -s -BM $(BUILD)/ | cut -f1); echo "$$used" > $(BUILD)/signoff_space.start
 	@$(MAKE) --no-print-directory eco1-gds eco1-views || { echo "signoff: the 1.0 and 1.1 layouts failed"; exit 1; }
 	@{ for target in signoff-1.0 signoff-1.1; do \
 	     $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
 	   done; \
-	   until [ -f $(SPARES_BUILT) ]; do sleep 30; done; \
-	   if [ "$$(cat $(SPARES_BUILT))" = built ]; then \
-	     $(MAKE) --no-print-directory signoff-2.2 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-2.2 failed"; echo signoff-2.2 >> $(BUILD)/signoff.failed; }; \
+	   $(MAKE) --no-print-directory lp-views || { echo "signoff: release 3.0's layout failed"; }; \
+	   until [ -f $(ECO2_BUILT) ]; do sleep 30; done; \
+	   if [ "$$(cat $(ECO2_BUILT))" = built ]; then \
+	     $(MAKE) --no-print-directory signoff-3.0 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-3.0 failed"; echo signoff-3.0 >> $(BUILD)/signoff.failed; }; \
 	   else \
-	     echo "signoff: release 2.1's layout failed, so release 2.2 was not built"; echo signoff-2.2 >> $(BUILD)/signoff.failed; \
+	     echo "signoff: release 2.2's layout failed, so release 3.0 was not signed off"; echo signoff-3.0 >> $(BUILD)/signoff.failed; \
 	   fi; } > $(BUILD)/signoff_releases.log 2>&1 & \
 	{ $(MAKE) --no-print-directory signoff-2.0 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: signoff-2.0 failed"; echo signoff-2.0 >> $(BUILD)/signoff.failed; }; \
-	  if $(MAKE) --no-print-directory spares-views CPUS=$(SIGNOFF_GRADE_CPUS); then echo built > $(SPARES_BUILT); else echo failed > $(SPARES_BUILT); fi; \
+	  if $(MAKE) --no-print-directory spares-views CPUS=$(SIGNOFF_GRADE_CPUS) && $(MAKE) --no-print-directory eco2-views CPUS=$(SIGNOFF_GRADE_CPUS); then \
+	    echo built > $(ECO2_BUILT); else echo failed > $(ECO2_BUILT); fi; \
 	  $(MAKE) --no-print-directory signoff-2.1 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: signoff-2.1 failed"; echo signoff-2.1 >> $(BUILD)/signoff.failed; }; \
+	  $(MAKE) --no-print-directory signoff-2.2 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: signoff-2.2 failed"; echo signoff-2.2 >> $(BUILD)/signoff.failed; }; \
 	} > $(BUILD)/signoff_grade.log 2>&1; \
 	wait; \
-	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log $(BUILD)/spares/signoff_full.log $(BUILD)/eco2/signoff_full.log; \
+	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log $(BUILD)/spares/signoff_full.log $(BUILD)/eco2/signoff_full.log $(BUILD)/lp/signoff_full.log; \
+	echo "signoff: the run took $$(( $$(du -s -BM $(BUILD)/ | cut -f1 | tr -d M) - $$(cat $(BUILD)/signoff_space.start | tr -d M) )) MB in $(BUILD), $$(df -P -BG $(BUILD)/ | awk 'NR == 2 { print $$4 }') left"; \
 	if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(cat $(BUILD)/signoff.failed | tr '\n' ' ')"; exit 1; fi
 
 SIGNOFF_JOBS ?= 8

@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/vt_cones.tcl
+source [file dirname [info script]]/hold_branches.tcl
 
 # Read the placed design at the slow and fast corners
 define_corners slow fast
@@ -40,24 +41,47 @@ proc ungated_port {net} {
     return ""
 }
 
+# Find the clock gate that drives a macro clock pin and nothing else
+proc macro_gate {iterm} {
+    global cts_gate_masters
+    set net [$iterm getNet]
+    set gate ""
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set gate [$other getInst] }
+    }
+    if {$gate eq "" || [llength [$net getITerms]] != 2} { return "" }
+    foreach pattern $cts_gate_masters {
+        if {[string match $pattern [[$gate getMaster] getName]]} { return $gate }
+    }
+    return ""
+}
+
 # Take the macro clock pins off the clock net
 # The tree builder would give the macros a tree of their own, clocked well
 # before the registers around them. The pins are hung on the register tree
 # once it is built.
 # Each pin keeps the name of its clock port, so that it is hung on a leaf of
-# the same clock.
+# the same clock. A pin behind a clock gate of its own is hung by the gate's
+# clock input instead, so that the tree sees neither, and the gate is moved
+# beside the pin, where its enable's register stands.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach clock_pin $macro_clock_pins {
         set iterm [$inst findITerm $clock_pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-        set port [ungated_port [$iterm getNet]]
+        set gate [macro_gate $iterm]
+        set hung [expr {$gate eq "" ? $iterm : [$gate findITerm CLK]}]
+        set port [ungated_port [$hung getNet]]
         if {$port eq ""} {
             error "clock tree: [$inst getName]/$clock_pin is not on a clock port's net"
         }
-        lappend macro_pins [list $iterm $port]
-        $iterm disconnect
+        lappend macro_pins [list $iterm $port $hung]
+        $hung disconnect
+        if {$gate ne ""} {
+            lassign [$iterm getAvgXY] found pin_x pin_y
+            $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+        }
     }
 }
 puts "clock tree: [llength $macro_pins] macro clock pins held off the tree"
@@ -120,8 +144,9 @@ proc add_clock_buffer {master input name x y} {
 # 74 um of wire from one leaf gave bank 0 a slew of 150 ps and 70 ps of
 # extra latency at the slow corner.
 set index 0
+set gated {}
 foreach entry $macro_pins {
-    lassign $entry iterm port
+    lassign $entry iterm port hung
     set leaf [nearest_leaf $iterm $port]
     if {$leaf eq ""} {
         error "clock tree: no ungated leaf of $port for [[$iterm getInst] getName]"
@@ -130,17 +155,90 @@ foreach entry $macro_pins {
         if {[$other isOutputSignal]} { set driver [$other getInst] }
     }
     lassign [$driver getLocation] x y
-    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$hung getAvgXY] found pin_x pin_y
     set distance [expr {double(abs($pin_x - $x) + abs($pin_y - $y)) / [$block getDefUnits]}]
     set master [$driver getMaster]
     set net [add_clock_buffer $master [[$driver findITerm A] getNet] clkbuf_macro_$index $x $y]
-    if {$distance > $cts_far_pin} {
+    if {$distance > $cts_far_pin && $hung eq $iterm} {
         set net [add_clock_buffer $master $net clkbuf_macro_${index}_pin [expr {int($pin_x)}] [expr {int($pin_y)}]]
     }
-    $iterm connect $net
+    $hung connect $net
+    if {$hung ne $iterm} {
+        [$iterm getNet] setSigType CLOCK
+        lappend gated [list $iterm $hung $leaf $driver $index]
+    }
     puts [format "clock tree: %s/%s beside %s of %s, %.1f um from its driver" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$leaf getName] $port $distance]
     incr index
+}
+
+# Rising clock arrival at a pin in ps at a corner, midway between early and late
+proc clock_arrival {pin corner} {
+    with_output_to_variable text { report_arrival -scene $corner -digits 2 [get_pins $pin] }
+    if {[regexp {\(([A-Za-z0-9_]+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    error "clock tree: no rising clock arrival at $pin"
+}
+
+# Mean arrival at the registers of a leaf net
+proc leaf_arrival {leaf corner} {
+    set times {}
+    foreach iterm [$leaf getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lappend times [clock_arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $corner]
+    }
+    expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Tap each gated pin where it lands on its leaf's registers
+# The gate adds its own delay (about 72 ps at SS into a macro clock pin and
+# 37 ps at FF) behind the copy of the leaf buffer, so the gated pin would
+# land after its stations and eat the hold at the SRAM edge. The tap moves up
+# the tree, stage by stage, to the one whose skipped delay best matches the
+# gated pin's lateness at SS, and the copy is made of that stage's driver.
+if {[llength $gated]} {
+    set ::clock_tree_built 1
+    read_sdc $::env(FLOW_SDC)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    foreach entry $gated {
+        lassign $entry iterm hung leaf driver index
+        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set late [expr {[clock_arrival $pin slow] - [leaf_arrival $leaf slow]}]
+        set first [clock_arrival "[$driver getName]/A" slow]
+        set best $driver
+        set best_error [expr {abs($late)}]
+        set stage $driver
+        set stages 1
+        set best_stages 1
+        while {1} {
+            set parent ""
+            foreach other [[[$stage findITerm A] getNet] getITerms] {
+                if {[$other isOutputSignal]} { set parent [$other getInst] }
+            }
+            if {$parent eq "" || ![string match BUF* [[$parent getMaster] getName]]} break
+            set stage $parent
+            incr stages
+            set skipped [expr {$first - [clock_arrival "[$stage getName]/A" slow]}]
+            if {abs($late - $skipped) < $best_error} {
+                set best $stage
+                set best_error [expr {abs($late - $skipped)}]
+                set best_stages $stages
+            }
+        }
+        if {$best ne $driver} {
+            set copy [$block findInst clkbuf_macro_$index]
+            set copy_net [[$copy findITerm Y] getNet]
+            $hung disconnect
+            odb::dbInst_destroy $copy
+            odb::dbNet_destroy $copy_net
+            lassign [$best getLocation] x y
+            $hung connect [add_clock_buffer [$best getMaster] [[$best findITerm A] getNet] clkbuf_macro_$index $x $y]
+        }
+        puts [format "clock tree: %s through %s, %.1f ps late at SS on its leaf's registers, tapped %d stages up (%.1f ps left)" \
+            $pin [[$hung getInst] getName] $late $best_stages [expr {$late < 0 ? -$best_error : $best_error}]]
+    }
 }
 global_connect
 
@@ -157,7 +255,10 @@ estimate_parasitics -placement
 apply_vt_cones
 repair_timing -setup -setup_margin $setup_repair_margin
 apply_vt_cones
+# The shared inputs' hold buffers go on their branches (G-6)
+set held [hold_branches_hold]
 repair_timing -hold -hold_margin $hold_repair_margin
+hold_branches_free $held
 detailed_placement
 check_placement
 

@@ -1,6 +1,7 @@
 # Timing ECO on the routed design
 
 source [file dirname [info script]]/load.tcl
+source [file dirname [info script]]/hold_branches.tcl
 source [file dirname [info script]]/../scripts/report_stage.tcl
 
 # Read the routed design at the slow and fast corners
@@ -76,7 +77,10 @@ puts "eco: $buffered ports buffered"
 # that the routing of the rest stays as it is.
 repair_design
 repair_timing -setup -setup_margin 0
+# The shared inputs' hold buffers go on their branches (G-6)
+set held [hold_branches_hold]
 repair_timing -hold -hold_margin $hold_repair_margin
+hold_branches_free $held
 set changed 0
 set locked {}
 foreach inst [$block getInsts] {

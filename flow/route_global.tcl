@@ -2,6 +2,7 @@
 
 source [file dirname [info script]]/load.tcl
 source [file dirname [info script]]/vt_cones.tcl
+source [file dirname [info script]]/hold_branches.tcl
 source [file dirname [info script]]/signal_tree.tcl
 source [file dirname [info script]]/../scripts/report_stage.tcl
 
@@ -73,7 +74,10 @@ repair_design
 apply_vt_cones
 repair_timing -setup -setup_margin $setup_repair_margin
 apply_vt_cones
+# The shared inputs' hold buffers go on their branches (G-6)
+set held [hold_branches_hold]
 repair_timing -hold -hold_margin $hold_repair_margin
+hold_branches_free $held
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -115,10 +115,12 @@ set cts_cluster_size 24
 set cts_cluster_diameter 30
 set macro_clock_pins {clk rclk wclk}
 set cts_far_pin 30
+set cts_gate_masters {ICG*}
 
 # Repair after the tree
 set setup_repair_margin 10
 set hold_repair_margin 15
+set hold_branch_ports {}
 
 # ECO
 set port_buffer BUFx4_ASAP7_75t_L

@@ -1,7 +1,7 @@
 # Threshold voltage by cone
 # A configuration may name cones of logic whose cells take the SLVT twin of
 # their LVT master (the setting vt_cones, empty for release 1.0). A cone is
-# either the combinational fan-in of registers, named by pattern, back to the
+# either the combinational fan-in of registers or clock gates' enables, named by pattern, back to the
 # registers, macros and ports that feed it, or the combinational fan-out of
 # input ports forward to the registers and macros that they reach. Registers,
 # clock gates, macros, physical cells and clock nets are never swapped, and a
@@ -41,7 +41,7 @@ proc vt_driver {net} {
     return ""
 }
 
-# Combinational fan-in of the registers whose names match the patterns
+# Combinational fan-in of the registers and clock gates whose names match the patterns
 proc vt_fanin_cone {patterns} {
     set block [ord::get_db_block]
     set seen [dict create]
@@ -52,8 +52,10 @@ proc vt_fanin_cone {patterns} {
         set name [$inst getName]
         foreach pattern $patterns {
             if {[string match $pattern $name]} {
-                set iterm [$inst findITerm D]
-                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+                foreach pin {D ENA} {
+                    set iterm [$inst findITerm $pin]
+                    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+                }
                 break
             }
         }

@@ -6,7 +6,8 @@
 # estimated or extracted wires).
 
 # Each class: name, kind (to: register data pins by cell pattern, from or to:
-# ports by pattern, through: the outputs of cells by pattern), patterns, and
+# ports by pattern, through: the outputs of cells by pattern, to_gates: the
+# enable and test inputs of clock gates by cell pattern), patterns, and
 # the checks it is read on. Spare gates carry paths only once a metal-only
 # change has wired them.
 set path_classes {
@@ -22,6 +23,7 @@ set path_classes {
     {ahb_and_irq           ports      {ahb_* irq}                                     setup}
     {strip_stations        to_cells   {u_strip.* g_lane*.u_lane.operand_q*}          {setup hold}}
     {spare_logic           through    {spare_*}                                       {setup hold}}
+    {clock_gating          to_gates   {*u_icg}                                        {setup hold}}
     {all_paths             all        {}                                              {setup hold}}
 }
 
@@ -59,6 +61,14 @@ proc class_worst {kind patterns delay corner} {
             if {![llength $ports]} { return {} }
             set paths [concat [find_timing_paths -from $ports -path_delay $delay {*}$scene] \
                 [find_timing_paths -to $ports -path_delay $delay {*}$scene]]
+        }
+        to_gates {
+            set pins {}
+            foreach cell [get_cells -quiet $patterns] {
+                lappend pins {*}[get_pins -quiet "[get_full_name $cell]/ENA"] {*}[get_pins -quiet "[get_full_name $cell]/SE"]
+            }
+            if {![llength $pins]} { return {} }
+            set paths [find_timing_paths -to $pins -path_delay $delay {*}$scene]
         }
         through {
             set pins {}
@@ -98,6 +108,7 @@ proc class_member {kind patterns start end} {
             to_cells { if {$end_cell ne "." && [string match $pattern $end_cell]} { return 1 } }
             from_ports { if {[string match $pattern $start]} { return 1 } }
             to_ports { if {[string match $pattern $end]} { return 1 } }
+            to_gates { if {$end_cell ne "." && [string match $pattern $end_cell]} { return 1 } }
             ports { if {[string match $pattern $start] || [string match $pattern $end]} { return 1 } }
         }
     }

@@ -1,0 +1,24 @@
+# Settings of release 3.0: the low-power respin
+# flow/settings.tcl reads this file after release 2.1's, so release 3.0 keeps
+# the grade's pins and levers and release 2.1's spare field. The plan is in
+# runs/lp-1.rst.
+
+# A planned tree for scan_mode
+# scan_mode is the test input of every clock gate, and the memory gates put
+# 26 of them beside the macros at the die's corners. In func mode it has
+# scan_en's budget, and the repeaters that placement strung along its net
+# missed it by 47 ps at the tree stage (runs/lp-1.rst). It gets a tree like
+# scan_en's, with leaves of 8 gates.
+lappend signal_trees {scan_mode {{8 BUFx12f_ASAP7_75t_SL} {4 BUFx16f_ASAP7_75t_SL}} 2 BUFx24_ASAP7_75t_SL 100}
+
+# SLVT cones of the gates' test input and of the memory gates' enables
+# The row buffers' and tables' enables are logic, and the gate's clock is
+# tapped ahead of its stations, so their gating paths have less time than
+# the macro's own enable pin (+2.6 ps at the tree stage, runs/lp-1.rst).
+lappend vt_cones {scan_mode fanout {scan_mode}}
+lappend vt_cones {memory_gates fanin {*u_write_gate.u_icg *u_read_gate.u_icg *u_clock_gate.u_icg}}
+
+# Hold repair of the AXI ready inputs on their capturing branches (G-6)
+# Release 2.1's repair put two hold buffers (55 ps) on the shared ready net,
+# which took the AXI ready class from +28.8 ps to +4.9 ps.
+set hold_branch_ports {axi_awready axi_wready axi_arready}
