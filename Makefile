@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade ci-spares ci-eco2 units picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade ci-spares ci-eco2 ci-lp units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -188,6 +188,8 @@ ci-grade: grade-function
 ci-spares: grade-src spares-function spares-lec-rtl
 
 ci-eco2: eco2-function
+
+ci-lp: lp-function lp-open-workload lp-open-plants lp-latency-faults
 
 ci:
 	scripts/ci.sh

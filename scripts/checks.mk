@@ -58,13 +58,16 @@ check-passthru-stages:
 
 # Bank read latency, in simulation and in timing
 CHECKS_LATENCY_DIR = $(CHECKS_DIR)/latency
-CHECKS_LATENCY_FILES = $(filter %/gpa_pkg.sv %/gpa_clkgate.sv %/gpa_mulmod.sv %/gpa_bank.sv %/gpa_strip.sv %/gpa_lane.sv,$(CHECKS_RTL))
+CHECKS_LATENCY_FILES = $(filter %/gpa_pkg.sv %/gpa_clkgate.sv %/gpa_memgate.sv %/gpa_mulmod.sv %/gpa_bank.sv %/gpa_strip.sv %/gpa_lane.sv,$(CHECKS_RTL))
+# Tie the strip's test input low where it has one (release 3.0 on)
+CHECKS_STRIP_RTL = $(filter %/gpa_strip.sv,$(CHECKS_RTL))
+CHECKS_LATENCY_DEFINES = $(if $(CHECKS_STRIP_RTL),$(if $(shell grep -l -E '^ *input +logic +scan_mode' $(CHECKS_STRIP_RTL)),$(SIM_DEFINE) BANK_LATENCY_SCAN_MODE))
 CHECKS_LATENCY_BENCH = tb/gpa_tb_pkg.sv tb/gpa_axi_memory.sv tb/gpa_ahb_host.sv tests/gpa_bank_latency_workload_tb.sv
 CHECKS_LATENCY_SPEF ?= $(or $(CHECKS_SPEF),$(if $(filter $(BUILD)/finish/%,$(CHECKS_ODB)),$(wildcard $(BUILD)/finish/$(TOP).spef)))
 CHECKS_LANES = $(shell sed -n -E 's/^ *parameter int LANES = ([0-9]+).*/\1/p' $(filter %/gdynia_pa.sv,$(CHECKS_RTL)))
 
 # Netlist instances that the workload bench observes, and the lines that it includes for them
-LATENCY_INSTANCES = ^ *[A-Za-z0-9_]+ \\(g_lane\[[0-9]+\]\.u_lane\.operand_q|u_seq\.lane_req_(valid|write|bank|addr)|u_stream\.st_req_(valid|write|bank|addr)|u_strip\.stream_rd_q|u_strip\.g_bank\[[0-9]+\]\.u_bank\.u_ram )[^ ]*
+LATENCY_INSTANCES = ^ *[A-Za-z0-9_]+ \\(g_lane\[[0-9]+\]\.u_lane\.operand_q|u_seq\.lane_req_(valid|write|bank|addr)|u_stream\.st_req_(valid|write|bank|addr)|u_strip\.(stream_rd_q|tag_valid_q\[3\]|tag_bank_q\[3\]|stream_valid_q\[1\])|u_strip\.g_bank\[[0-9]+\]\.u_bank\.u_ram )[^ ]*
 LATENCY_LANE_REGISTER = s/^ *(SDFH|DFFHQN)[A-Za-z0-9_]* (\\g_lane\[([0-9]+)\]\.u_lane\.([a-z_]+)([][0-9]+)[^ ]*)$$/assign \4[\3]\5 = !dut.\2 .QN;/
 LATENCY_UNIT_REGISTER = s/^ *(SDFH|DFFHQN)[A-Za-z0-9_]* (\\u_[a-z]+\.([a-z_]+)([][0-9]+)[^ ]*)$$/assign \3\4 = !dut.\2 .QN;/
 LATENCY_BANK_PINS = s/^ *[A-Za-z0-9_]+ (\\u_strip\.g_bank\[([0-9]+)\]\.u_bank\.u_ram) *$$/assign bank_ce[\2] = dut.\1 .ce_in;\nassign bank_we[\2] = dut.\1 .we_in;\nassign bank_addr[\2] = dut.\1 .addr_in;\nassign bank_rdata[\2] = dut.\1 .rd_out;/
@@ -76,7 +79,7 @@ check-bank-latency-sim:
 	@mkdir -p $(CHECKS_LATENCY_DIR)
 	@test -n "$(CHECKS_LANES)" || { echo "latency: FAIL no LANES parameter found in the top module"; exit 1; }
 	@echo "latency: simulating the strip and $(CHECKS_LANES) lanes"
-	@$(RUN) $(SIM) $(CHECKS_LATENCY_FILES) $(CHECKS_CELL_MODELS) tests/gpa_bank_latency_tb.sv $(SIM_TOP) gpa_bank_latency_tb $(SIM_SEED) \
+	@$(RUN) $(SIM) $(CHECKS_LATENCY_FILES) $(CHECKS_CELL_MODELS) tests/gpa_bank_latency_tb.sv $(CHECKS_LATENCY_DEFINES) $(SIM_TOP) gpa_bank_latency_tb $(SIM_SEED) \
 	  $(SIM_PARAMETER) LANES=$(CHECKS_LANES) +note=$(CHECKS_LATENCY_DIR)/unit.rst > $(CHECKS_LATENCY_DIR)/sim.log 2>&1 \
 	  || { grep "^latency:" $(CHECKS_LATENCY_DIR)/sim.log; grep -i -E "error|fatal" $(CHECKS_LATENCY_DIR)/sim.log | grep -v "^latency:" | tail -5; echo "latency: FAIL"; exit 1; }
 	@grep "^latency:" $(CHECKS_LATENCY_DIR)/sim.log

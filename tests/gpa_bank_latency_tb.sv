@@ -10,6 +10,7 @@ module gpa_bank_latency_tb;
   localparam int CHANNELS = 2;
   localparam int SOURCES = LANES + CHANNELS;
   localparam int LIMIT = 12;
+  localparam int STATIONS = 2;
   localparam real PERIOD = 0.943;
 
   logic clk = 1'b0;
@@ -37,6 +38,9 @@ module gpa_bank_latency_tb;
   ) u_strip (
     .clk            (clk),
     .rst            (rst),
+`ifdef BANK_LATENCY_SCAN_MODE
+    .scan_mode      (1'b0),
+`endif
     .frame_phase    (frame_phase),
     .lane_req_valid (lane_req_valid),
     .lane_req_write (lane_req_write),
@@ -82,6 +86,7 @@ module gpa_bank_latency_tb;
 
   int latency [BANKS][SOURCES];
   int errors = 0;
+  int tag_errors = 0;
 
   // Give every bank and source its own word
   function automatic logic [183:0] word_of(int bank, int source);
@@ -97,6 +102,12 @@ module gpa_bank_latency_tb;
     wide = '0;
     for (int i = 0; i < 8; i++) wide[32*i +: 23] = word[23*i +: 23];
     return wide;
+  endfunction
+
+  function automatic logic [183:0] narrow(logic [255:0] wide);
+    logic [183:0] word;
+    for (int i = 0; i < 8; i++) word[23*i +: 23] = wide[32*i +: 23];
+    return word;
   endfunction
 
   function automatic logic [7:0] address_of(int source);
@@ -122,10 +133,16 @@ module gpa_bank_latency_tb;
     st_req_write[0] = 1'b0;
   endtask
 
-  // Present one read and count the edges until its word reaches the source's own register
+  // Present one read and count the edges until its tag brings it to the source's own register
+  // The tag at the crossbar (the strip's destination and bank registers) marks
+  // the read, and the source's register takes it two edges later. The word is
+  // checked only there, so a held word cannot stand in, and a stream channel's
+  // valid must be set in that cycle alone.
   task automatic measure(int bank, int source);
     logic [183:0] word;
-    bit seen;
+    logic [183:0] arrived;
+    int select;
+    bit arriving;
     word = word_of(bank, source);
     @(negedge clk);
     if (source < LANES) begin
@@ -142,19 +159,45 @@ module gpa_bank_latency_tb;
       st_req_addr[source - LANES] = address_of(source);
     end
     latency[bank][source] = -1;
-    seen = 0;
+    select = -1;
     for (int edges = 1; edges <= LIMIT; edges++) begin
       @(negedge clk);
       lane_req_valid = '0;
       st_req_valid = '0;
-      if (source < LANES) begin
-        seen = (operand_word[source] === word);
-      end else begin
-        seen = st_rd_valid[source - LANES] === 1'b1 && st_rd_data[source - LANES] === widen(word);
+      arriving = select >= 0 && edges == select + STATIONS;
+      if (arriving) begin
+        arrived = source < LANES ? operand_word[source] : narrow(st_rd_data[source - LANES]);
+        latency[bank][source] = (arrived === word) ? edges : -2;
       end
-      if (seen && latency[bank][source] < 0) latency[bank][source] = edges;
+      if (source >= LANES && st_rd_valid[source - LANES] !== arriving) begin
+        tag_errors++;
+        if (tag_errors <= 10) begin
+          $display("latency: %s read of bank %0d: valid %b after %0d edges, where %s", source_name(source), bank,
+                   st_rd_valid[source - LANES], edges, arriving ? "the read arrives" : "no read arrives");
+        end
+      end
+      if (u_strip.tag_valid_q[3][source] === 1'b1) begin
+        if (select >= 0 || u_strip.tag_bank_q[3][source] !== 3'(bank)) begin
+          tag_errors++;
+          if (tag_errors <= 10) begin
+            $display("latency: %s read of bank %0d: tag of bank %0d at the crossbar after %0d edges", source_name(source), bank,
+                     u_strip.tag_bank_q[3][source], edges);
+          end
+        end
+        if (select < 0) select = edges;
+      end
+    end
+    if (latency[bank][source] == -2) begin
+      $display("latency: %s read of bank %0d arrived with its tag carrying %s", source_name(source), bank,
+               $isunknown(arrived) ? "an unknown word" : "another word");
     end
   endtask
+
+  function automatic string latency_text(int cycles);
+    if (cycles == -1) return "none";
+    if (cycles == -2) return "wrong";
+    return $sformatf("%0d", cycles);
+  endfunction
 
   function automatic string source_name(int source);
     if (source < LANES) return $sformatf("lane %0d", source);
@@ -190,7 +233,7 @@ module gpa_bank_latency_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       row = {"   ", pad($sformatf("%0d", bank), 4)};
       for (int source = 0; source < SOURCES; source++) begin
-        row = {row, "  ", pad(latency[bank][source] < 0 ? "none" : $sformatf("%0d", latency[bank][source]), 8)};
+        row = {row, "  ", pad(latency_text(latency[bank][source]), 8)};
       end
       $fwrite(file, "%s\n", trim(row));
     end
@@ -228,17 +271,18 @@ module gpa_bank_latency_tb;
     for (int bank = 0; bank < BANKS; bank++) begin
       line = $sformatf("latency: %4d", bank);
       for (int source = 0; source < SOURCES; source++) begin
-        line = {line, "  ", pad($sformatf("%0d", latency[bank][source]), 8)};
+        line = {line, "  ", pad(latency_text(latency[bank][source]), 8)};
         if (latency[bank][source] != LATENCY) errors++;
       end
       $display("%s", trim(line));
     end
     if ($value$plusargs("note=%s", note)) write_note(note);
 
-    if (errors == 0) begin
-      $display("latency: pass, every bank returns to every lane and stream channel in %0d cycles", LATENCY);
+    if (errors == 0 && tag_errors == 0) begin
+      $display("latency: pass, every bank returns to every lane and stream channel in %0d cycles, matched on the read tag", LATENCY);
     end else begin
-      $display("latency: FAIL, %0d reads not at %0d cycles (-1: the word never arrived)", errors, LATENCY);
+      $display("latency: FAIL, %0d reads not at %0d cycles (none: no arrival, wrong: another word at the tag's arrival), %0d tag or valid errors",
+               errors, LATENCY, tag_errors);
       $fatal(1);
     end
     $finish;

@@ -11,6 +11,7 @@ module gpa_bank_latency_workload_tb;
   localparam int BANKS = 8;
   localparam int CHANNELS = 2;
   localparam int DESTINATIONS = LANES + CHANNELS;
+  localparam int STATIONS = 2;
   localparam int WINDOW = 12;
   localparam int MIN_READS = 8;
   localparam longint CYCLE_LIMIT = 40000;
@@ -170,7 +171,7 @@ module gpa_bank_latency_workload_tb;
     .hrdata    (ahb_hrdata)
   );
 
-  // Observe the request and station registers and the bank pins
+  // Observe the request, tag and station registers and the bank pins
   wire [LANES-1:0]            lane_req_valid;
   wire [LANES-1:0]            lane_req_write;
   wire [LANES*3-1:0]          lane_req_bank;
@@ -181,6 +182,8 @@ module gpa_bank_latency_workload_tb;
   wire [CHANNELS*8-1:0]       st_req_addr;
   wire [LANES-1:0][7:0][22:0] operand_q;
   wire [CHANNELS-1:0][183:0]  stream_rd_q;
+  wire [3:3][DESTINATIONS-1:0] tag_valid_q;
+  wire [3:3][DESTINATIONS*3-1:0] tag_bank_q;
   wire [BANKS-1:0]            bank_ce;
   wire [BANKS-1:0]            bank_we;
   wire [BANKS-1:0][7:0]       bank_addr;
@@ -206,6 +209,12 @@ module gpa_bank_latency_workload_tb;
     assign stream_rd_q[c] = dut.u_strip.stream_rd_q[c];
   end
 
+  assign tag_valid_q[3] = dut.u_strip.tag_valid_q[3];
+  assign tag_bank_q[3] = dut.u_strip.tag_bank_q[3];
+
+  // Only the RTL has the stream valids, because nothing that synthesis keeps reads them
+  wire [CHANNELS-1:0] stream_valid = dut.u_strip.st_rd_valid;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     assign bank_ce[b] = dut.u_strip.g_bank[b].u_bank.u_ram.ce_in;
     assign bank_we[b] = dut.u_strip.g_bank[b].u_bank.u_ram.we_in;
@@ -218,13 +227,18 @@ module gpa_bank_latency_workload_tb;
 `endif
 
   // Keep the reads in flight, oldest first
+  // A read is found at the crossbar by its tag, the strip's own record of
+  // destination and bank, and reaches its station two edges later (the
+  // crossbar output station, then the operand or stream read register). Its
+  // word is checked at that station in that cycle, so a held or repeated
+  // word cannot stand in for it.
   typedef struct {
     int           bank;
     logic [7:0]   addr;
     longint       request;
     longint       sram_edge;
+    longint       select;
     logic [183:0] word;
-    bit           seen;
   } read_t;
 
   read_t flight [DESTINATIONS][$];
@@ -235,11 +249,14 @@ module gpa_bank_latency_workload_tb;
   int requests = 0;
   int measured = 0;
   int wrong = 0;
-  int ambiguous = 0;
-  int hidden = 0;
+  int wrong_words = 0;
+  int wrong_tags = 0;
+  int stray_tags = 0;
+  int wrong_valids = 0;
   int zero_words = 0;
   int unknown_words = 0;
   int never_read = 0;
+  int never_selected = 0;
   int never_arrived = 0;
   int sram_shortest = 1000;
   int sram_longest = -1;
@@ -249,7 +266,6 @@ module gpa_bank_latency_workload_tb;
   logic [BANKS-1:0] last_ce;
   logic [BANKS-1:0] last_we;
   logic [7:0] last_addr [BANKS];
-  logic [183:0] last_word [DESTINATIONS];
 
   function automatic string pad(string text, int width);
     while (text.len() < width) text = {text, " "};
@@ -287,8 +303,8 @@ module gpa_bank_latency_workload_tb;
     entry.addr = addr;
     entry.request = cycle;
     entry.sram_edge = -1;
+    entry.select = -1;
     entry.word = 'x;
-    entry.seen = 0;
     flight[d].push_back(entry);
     requests++;
   endfunction
@@ -313,8 +329,10 @@ module gpa_bank_latency_workload_tb;
     end
   endfunction
 
-  // Sort out a read that left the window without a visible load
-  function automatic void retire(int d, read_t entry);
+  // Check the word at the station in the cycle that the tag gives
+  function automatic void arrive(int d, read_t entry);
+    logic [183:0] word;
+    word = station_word(d);
     if (entry.sram_edge < 0) begin
       never_read++;
       if (never_read <= 10) begin
@@ -323,10 +341,32 @@ module gpa_bank_latency_workload_tb;
       end
     end else if ($isunknown(entry.word)) begin
       unknown_words++;
-    end else if (entry.word == '0) begin
-      zero_words++;
-    end else if (entry.seen) begin
-      hidden++;
+    end else if (word !== entry.word) begin
+      wrong_words++;
+      if (wrong_words <= 10) begin
+        $display("latency: %s read of bank %0d at cycle %0d arrived with its tag at cycle %0d carrying %s, not the word that its SRAM returned",
+                 destination_name(d), entry.bank, entry.request, cycle, $isunknown(word) ? "an unknown word" : "another word");
+      end
+    end else begin
+      if (word == '0) zero_words++;
+      record(d, entry);
+    end
+  endfunction
+
+  // Sort out a read that left the window without arriving
+  function automatic void retire(int d, read_t entry);
+    if (entry.sram_edge < 0) begin
+      never_read++;
+      if (never_read <= 10) begin
+        $display("latency: %s read of bank %0d address %0d at cycle %0d never reached the SRAM",
+                 destination_name(d), entry.bank, entry.addr, entry.request);
+      end
+    end else if (entry.select < 0) begin
+      never_selected++;
+      if (never_selected <= 10) begin
+        $display("latency: %s read of bank %0d at cycle %0d never reached the crossbar with its tag",
+                 destination_name(d), entry.bank, entry.request);
+      end
     end else begin
       never_arrived++;
       if (never_arrived <= 10) begin
@@ -334,6 +374,19 @@ module gpa_bank_latency_workload_tb;
                  entry.bank, entry.request, d < LANES ? "operand register" : "stream read register");
       end
     end
+  endfunction
+
+  // Take the oldest read that has not reached the crossbar
+  function automatic int oldest_unselected(int d);
+    for (int i = 0; i < flight[d].size(); i++) begin
+      if (flight[d][i].select < 0) return i;
+    end
+    return -1;
+  endfunction
+
+  // Take the oldest read if it passed the crossbar in the given cycle
+  function automatic bit oldest_selected(int d, longint select);
+    return flight[d].size() > 0 && flight[d][0].select == select;
   endfunction
 
   // Sample every register once a cycle, between the edges
@@ -363,28 +416,44 @@ module gpa_bank_latency_workload_tb;
         end
       end
 
-      // Match each new word at a station to the oldest read that carries it
-      // The crossbar gives zero when no read arrives, so zero words are never matched.
+      // Take the arrivals of this cycle, two edges after their tags at the crossbar
       for (int d = 0; d < DESTINATIONS; d++) begin
-        logic [183:0] word;
-        int match;
-        int candidates;
-        word = station_word(d);
-        match = -1;
-        candidates = 0;
-        for (int i = 0; i < flight[d].size(); i++) begin
-          if (flight[d][i].sram_edge >= 0 && flight[d][i].sram_edge < cycle && flight[d][i].word === word) begin
-            flight[d][i].seen = 1;
-            candidates++;
-            if (match < 0) match = i;
+        bit arriving;
+        arriving = oldest_selected(d, cycle - STATIONS);
+`ifdef BANK_LATENCY_RTL
+        if (d >= LANES && stream_valid[d - LANES] !== arriving) begin
+          wrong_valids++;
+          if (wrong_valids <= 10) begin
+            $display("latency: %s valid %b at cycle %0d, where %s", destination_name(d), stream_valid[d - LANES], cycle,
+                     arriving ? "a read arrives" : "no read arrives");
           end
         end
-        if (word !== last_word[d] && !$isunknown(word) && word != '0 && match >= 0) begin
-          if (candidates > 1) ambiguous++;
-          else record(d, flight[d][match]);
-          flight[d].delete(match);
+`endif
+        if (arriving) begin
+          arrive(d, flight[d][0]);
+          void'(flight[d].pop_front());
         end
-        last_word[d] = word;
+      end
+
+      // Give each tag at the crossbar to the oldest read of its destination that is still before it
+      for (int d = 0; d < DESTINATIONS; d++) begin
+        int index;
+        if (tag_valid_q[3][d] === 1'b1) begin
+          index = oldest_unselected(d);
+          if (index < 0) begin
+            stray_tags++;
+            if (stray_tags <= 10) $display("latency: %s tag at the crossbar at cycle %0d with no read in flight", destination_name(d), cycle);
+          end else begin
+            flight[d][index].select = cycle;
+            if (tag_bank_q[3][3*d +: 3] !== 3'(flight[d][index].bank)) begin
+              wrong_tags++;
+              if (wrong_tags <= 10) begin
+                $display("latency: %s read of bank %0d at cycle %0d reached the crossbar with a tag of bank %0d",
+                         destination_name(d), flight[d][index].bank, flight[d][index].request, tag_bank_q[3][3*d +: 3]);
+              end
+            end
+          end
+        end
       end
 
       // Retire the reads past the window
@@ -415,7 +484,8 @@ module gpa_bank_latency_workload_tb;
   // Count the observed bits that float, which means registers that the list did not find
   function automatic int floating_bits();
     return $countbits({lane_req_valid, lane_req_write, lane_req_bank, lane_req_addr, st_req_valid, st_req_write,
-                       st_req_bank, st_req_addr, operand_q, stream_rd_q, bank_ce, bank_we, bank_addr, bank_rdata}, 1'bz);
+                       st_req_bank, st_req_addr, operand_q, stream_rd_q, tag_valid_q, tag_bank_q,
+                       bank_ce, bank_we, bank_addr, bank_rdata}, 1'bz);
   endfunction
 
   // Write the table as reStructuredText
@@ -465,6 +535,7 @@ module gpa_bank_latency_workload_tb;
     int n;
     int missing;
     int polls;
+    int in_flight;
 
 `ifdef BANK_LATENCY_RTL
     level = "RTL";
@@ -539,8 +610,15 @@ module gpa_bank_latency_workload_tb;
     end
     measuring = 0;
     $display("latency: stopped at cycle %0d of the block, %0d requests, %0d reads measured", cycle, requests, measured);
-    $display("latency: not measured: %0d with the word already at the station, %0d carrying zero, %0d unknown, %0d ambiguous",
-             hidden, zero_words, unknown_words, ambiguous);
+    in_flight = 0;
+    for (int d = 0; d < DESTINATIONS; d++) in_flight += flight[d].size();
+    $display("latency: reads matched on their tags, %0d of the measured ones carrying zero", zero_words);
+    $display("latency: not measured: %0d with an unknown word from the SRAM, %0d still in flight at the stop", unknown_words, in_flight);
+`ifdef BANK_LATENCY_RTL
+    $display("latency: stream valids checked against the arrivals, %0d wrong", wrong_valids);
+`else
+    $display("latency: stream valids not checked, because the netlist has no register for them");
+`endif
     if (measured > 0) $display("latency: every measured read met its SRAM edge %0d to %0d cycles after its request", sram_shortest, sram_longest);
 
     // Report the table
@@ -562,9 +640,12 @@ module gpa_bank_latency_workload_tb;
       $display("latency: FAIL, %0d observed bits have no register behind them", floating_bits());
       $fatal(1);
     end
-    if (errors > 0 || wrong > 0 || never_read > 0 || never_arrived > 0 || missing > 0) begin
-      $display("latency: FAIL, %0d reads not at %0d cycles, %0d never at the SRAM, %0d never at their station, %0d pairs not observed, %0d bench errors",
-               wrong, LATENCY, never_read, never_arrived, missing, errors);
+    if (errors > 0 || wrong > 0 || wrong_words > 0 || wrong_tags > 0 || stray_tags > 0 || wrong_valids > 0 || never_read > 0 ||
+        never_selected > 0 || never_arrived > 0 || missing > 0) begin
+      $display("latency: FAIL, %0d reads not at %0d cycles, %0d with another word at their tag's arrival, %0d with a tag of another bank, %0d tags with no read, %0d stream valids wrong,",
+               wrong, LATENCY, wrong_words, wrong_tags, stray_tags, wrong_valids);
+      $display("latency: FAIL, %0d never at the SRAM, %0d never at the crossbar, %0d never at their station, %0d pairs not observed, %0d bench errors",
+               never_read, never_selected, never_arrived, missing, errors);
       $fatal(1);
     end
     $display("latency: pass, every bank returns to every lane and stream channel in %0d cycles (%0d reads on the %s)", LATENCY, measured, level);
