@@ -2,10 +2,11 @@
 Gdynia-PA interface
 ==========================
 
-This document gives what is seen at the ports and registers of ``gdynia_pa`` in release 2.2 (ID
-revision 0x03). Releases 1.1, 2.0 and 2.1 (revision 0x02) are release 2.2 without LOCK, and release
+This document gives what is seen at the ports and registers of ``gdynia_pa`` in release 3.0 (ID
+revision 0x04), which is release 2.2 (revision 0x03) with the same ports, registers and cycles.
+Releases 1.1, 2.0 and 2.1 (revision 0x02) are release 2.2 without LOCK, and release
 1.0 also lacks the ERROR interrupt: see `Releases without LOCK`_ and `Difference from release 1.0`_.
-The ports, pins, budgets and AXI traffic are the same in every release; releases 2.0 to 2.2 run
+The ports, pins, budgets and AXI traffic are the same in every release; releases 2.0 to 3.0 run
 ``clk`` at 833 ps. The top module has one
 parameter, LANES, which is 2 and changes only the block's speed and size. Budgets are the external
 input or output delay, from the specification's limits. Every ``axi_*`` and ``pt_*`` port is timed on
@@ -133,7 +134,7 @@ writes. Reads never have side effects.
    ======  ============  ======  ==============  ======================================================
    Offset  Name          Access  Reset           Fields
    ======  ============  ======  ==============  ======================================================
-   0x000   ID            RO      0x4750_4103     identification, see `ID fields`_
+   0x000   ID            RO      0x4750_4104     identification, see `ID fields`_
    0x004   CTRL          WO      0               bit 0 START: 1 starts a block; reads 0
    0x008   STATUS        RO      see below       bit 0 BUSY, bit 1 DONE, bit 2 CORE_RESET,
                                                  bit 3 ABORTED, bit 4 AXI_ERROR
@@ -180,9 +181,9 @@ ID fields
    31:16  DESIGN       0x4750     the design's code, "GP" in ASCII
    15:8   MAJOR        0x41       the register map's major version, "A" in ASCII; a change
                                   here means a driver for an earlier map may not work
-   7:0    REVISION     0x03       the release: 0x01 is release 1.0, 0x02 is releases 1.1,
-                                  2.0 and 2.1, 0x03 is release 2.2; set in metal from release
-                                  2.1
+   7:0    REVISION     0x04       the release: 0x01 is release 1.0, 0x02 is releases 1.1,
+                                  2.0 and 2.1, 0x03 is release 2.2, 0x04 is release 3.0; set
+                                  in metal from release 2.1
    =====  ===========  =========  ===========================================================
 
 DESIGN and MAJOR are constants of the RTL. From release 2.1, each REVISION bit is driven by one

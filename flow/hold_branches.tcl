@@ -3,9 +3,10 @@
 # branches to the capturing registers (the setting hold_branch_ports, empty
 # before release 3.0). Repair buffers the first net of a hold path that has
 # setup room, and for the AXI ready inputs that was the shared ready net:
-# two buffers there slowed every ready path by 55 ps. For the hold pass, each
-# net of the ports' fan-out cone that reaches more than one register, and
-# that no register reads directly, is kept from repair.
+# two buffers there slowed every ready path by 55 ps. Each endpoint of the
+# ports' cones that misses hold by the repair margin gets a buffer of its
+# own, in front of its pin, and for the repair pass that follows each net of
+# the cones that reaches more than one register is kept from repair.
 
 # Registers, macros and clock gates end a cone
 proc branch_end {inst} {
@@ -43,17 +44,37 @@ proc branch_reach {net} {
     return $ends
 }
 
-# Whether a register, macro or clock gate reads the net directly
-proc branch_read {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [branch_end [$iterm getInst]]} { return 1 }
+# Buffer each endpoint of the ports' cones that misses hold by the margin
+# A buffer goes in front of the endpoint's pin alone, round by round, until
+# no endpoint misses or the rounds run out.
+proc hold_branches_buffer {} {
+    global hold_branch_ports hold_repair_margin hold_branch_buffer hold_branch_rounds
+    set ports [get_ports $hold_branch_ports]
+    set added 0
+    for {set round 1} {$round <= $hold_branch_rounds} {incr round} {
+        set pins {}
+        foreach path [find_timing_paths -from $ports -path_delay min -slack_max $hold_repair_margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+            set pin [get_property $path endpoint]
+            if {[string first / [get_full_name $pin]] < 0} continue
+            if {[get_full_name $pin] ni [lmap other $pins { get_full_name $other }]} { lappend pins $pin }
+        }
+        if {![llength $pins]} break
+        foreach pin $pins {
+            insert_buffer -load_pins $pin -buffer_cell $hold_branch_buffer -buffer_name hold_branch -net_name hold_branch_net
+            incr added
+        }
+        puts "hold branches: round $round, [llength $pins] endpoints under the $hold_repair_margin ps margin buffered"
     }
-    return 0
+    return $added
 }
 
-# Keep the shared nets of the named ports' cones from repair, and return them
+# Buffer the misses, keep the shared nets of the named ports' cones from
+# repair, and return them
 proc hold_branches_hold {} {
     global hold_branch_ports
+    if {![llength $hold_branch_ports]} { return {} }
+    set added [hold_branches_buffer]
     upvar #0 branch_reach_of reach
     array unset reach
     set block [ord::get_db_block]
@@ -70,7 +91,7 @@ proc hold_branches_hold {} {
         foreach net $front {
             if {[dict exists $seen [$net getName]]} continue
             dict set seen [$net getName] 1
-            if {[llength [branch_reach $net]] > 1 && ![branch_read $net] && ![$net isDoNotTouch]} {
+            if {[llength [branch_reach $net]] > 1 && ![$net isDoNotTouch]} {
                 $net setDoNotTouch 1
                 lappend held $net
             }
@@ -83,9 +104,7 @@ proc hold_branches_hold {} {
         }
         set front $next
     }
-    if {[llength $hold_branch_ports]} {
-        puts "hold branches: [llength $held] shared nets of [join $hold_branch_ports {, }] kept from hold repair, [dict size $seen] nets in their cones"
-    }
+    puts "hold branches: $added branch buffers, [llength $held] shared nets of [join $hold_branch_ports {, }] kept from hold repair, [dict size $seen] nets in their cones"
     return $held
 }
 

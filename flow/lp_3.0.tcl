@@ -22,3 +22,9 @@ lappend vt_cones {memory_gates fanin {*u_write_gate.u_icg *u_read_gate.u_icg *u_
 # Release 2.1's repair put two hold buffers (55 ps) on the shared ready net,
 # which took the AXI ready class from +28.8 ps to +4.9 ps.
 set hold_branch_ports {axi_awready axi_wready axi_arready}
+
+# No clock inverters in data repair
+# Placement's repair strung a CKINVDCx16 on scan_en in release 3.0's first
+# placement with the stream unit's gate, and the signal tree, which takes
+# buffers and inverters alone as repeaters, found one load inverted.
+lappend dont_use CKINVDC*

@@ -121,6 +121,8 @@ set cts_gate_masters {ICG*}
 set setup_repair_margin 10
 set hold_repair_margin 15
 set hold_branch_ports {}
+set hold_branch_buffer BUFx2_ASAP7_75t_L
+set hold_branch_rounds 6
 
 # ECO
 set port_buffer BUFx4_ASAP7_75t_L
