@@ -146,13 +146,14 @@ layout-picture: $(FINAL_ODB)
 # the sign-off command runs in full and the project's own checks after it.
 # The 1.0 and 1.1 layouts and views are built first. Then two lines run side
 # by side, each at THREADS threads, so that no more than two sign-off runs
-# share the memory: releases 1.0, 1.1 and 3.0 (on CPUS, logged in
+# share the memory: releases 1.0, 3.0 and 1.1 (on CPUS, logged in
 # signoff_releases.log), and releases 2.0, 2.1 and 2.2 (on
-# SIGNOFF_GRADE_CPUS, logged in signoff_grade.log). The second line builds
-# the layouts and views of 2.1 and 2.2 before it signs off 2.1, and reports
-# them in eco2.built; release 3.0's sign-off waits for that, since its frozen
-# check reads 2.2's DEF. Each records its status, so that all of them run,
-# and the target fails if any of them failed.
+# SIGNOFF_GRADE_CPUS, logged in signoff_grade.log). The first line builds
+# release 3.0's layout and views before it signs off 1.0; the second builds
+# the layouts and views of 2.0, 2.1 and 2.2 before its sign-offs and reports
+# them in eco2.built, which release 3.0's sign-off waits for, since its
+# frozen check reads 2.2's DEF. Each records its status, so that all of them
+# run, and the target fails if any of them failed.
 # The run needs about SIGNOFF_SPACE_GB of free space in the build folder
 # (release 2.2's full run filled 45 GB before the disk ran out), so it
 # checks that first and writes what it took at the end.
@@ -173,21 +174,22 @@ signoff:
 	@rm -f $(BUILD)/signoff.failed $(ECO2_BUILT)
 	@used=$$(du -s -BM $(BUILD)/ | cut -f1); echo "$$used" > $(BUILD)/signoff_space.start
 	@$(MAKE) --no-print-directory eco1-gds eco1-views || { echo "signoff: the 1.0 and 1.1 layouts failed"; exit 1; }
-	@{ for target in signoff-1.0 signoff-1.1; do \
-	     $(MAKE) --no-print-directory $$target SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
-	   done; \
-	   $(MAKE) --no-print-directory lp-views || { echo "signoff: release 3.0's layout failed"; }; \
+	@{ $(MAKE) --no-print-directory lp-views || echo "signoff: release 3.0's layout failed"; \
+	   $(MAKE) --no-print-directory signoff-1.0 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-1.0 failed"; echo signoff-1.0 >> $(BUILD)/signoff.failed; }; \
 	   until [ -f $(ECO2_BUILT) ]; do sleep 30; done; \
 	   if [ "$$(cat $(ECO2_BUILT))" = built ]; then \
 	     $(MAKE) --no-print-directory signoff-3.0 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-3.0 failed"; echo signoff-3.0 >> $(BUILD)/signoff.failed; }; \
 	   else \
 	     echo "signoff: release 2.2's layout failed, so release 3.0 was not signed off"; echo signoff-3.0 >> $(BUILD)/signoff.failed; \
-	   fi; } > $(BUILD)/signoff_releases.log 2>&1 & \
-	{ $(MAKE) --no-print-directory signoff-2.0 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: signoff-2.0 failed"; echo signoff-2.0 >> $(BUILD)/signoff.failed; }; \
-	  if $(MAKE) --no-print-directory spares-views CPUS=$(SIGNOFF_GRADE_CPUS) && $(MAKE) --no-print-directory eco2-views CPUS=$(SIGNOFF_GRADE_CPUS); then \
+	   fi; \
+	   $(MAKE) --no-print-directory signoff-1.1 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-1.1 failed"; echo signoff-1.1 >> $(BUILD)/signoff.failed; }; \
+	 } > $(BUILD)/signoff_releases.log 2>&1 & \
+	{ if $(MAKE) --no-print-directory grade-views CPUS=$(SIGNOFF_GRADE_CPUS) && $(MAKE) --no-print-directory spares-views CPUS=$(SIGNOFF_GRADE_CPUS) \
+	    && $(MAKE) --no-print-directory eco2-views CPUS=$(SIGNOFF_GRADE_CPUS); then \
 	    echo built > $(ECO2_BUILT); else echo failed > $(ECO2_BUILT); fi; \
-	  $(MAKE) --no-print-directory signoff-2.1 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: signoff-2.1 failed"; echo signoff-2.1 >> $(BUILD)/signoff.failed; }; \
-	  $(MAKE) --no-print-directory signoff-2.2 CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: signoff-2.2 failed"; echo signoff-2.2 >> $(BUILD)/signoff.failed; }; \
+	  for target in signoff-2.0 signoff-2.1 signoff-2.2; do \
+	    $(MAKE) --no-print-directory $$target CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
+	  done; \
 	} > $(BUILD)/signoff_grade.log 2>&1; \
 	wait; \
 	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log $(BUILD)/spares/signoff_full.log $(BUILD)/eco2/signoff_full.log $(BUILD)/lp/signoff_full.log; \
