@@ -82,6 +82,16 @@ lp-%: $(LP_SRC)/design.json FORCE
 
 endif
 
+# Layout picture of release 3.0 with the memory gates marked (make lp-gates-picture)
+ifneq ($(LP),)
+.PHONY: gates-picture
+LP_PNG := doc/layout_3.0.png
+gates-picture: $(FINAL_ODB)
+	$(RUN) $(PYTHON_EXE) scripts/draw_final.py --def $(FINAL_DEF) --tech $(PLATFORM)/KLayout/asap7.lyt \
+	  --lef $(STREAM_LEFS) --top $(TOP) --width 900 --mark 'u_(clock|write|read)_gate\.u_icg$$' --mark-size 6 --out $(LP_PNG)
+	@ls -l $(LP_PNG)
+endif
+
 # Release 3.0's own targets, read by both makes
 -include lp/checks.mk
 -include lp/power.mk

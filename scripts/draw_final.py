@@ -14,6 +14,7 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--width", type=int, default=1200, help="picture width in pixels")
 parser.add_argument("--area", type=float, nargs=4, help="a window to draw in place of the die (x0 y0 x1 y1, um)")
 parser.add_argument("--mark", help="draw the cells whose instance names match this expression, filled")
+parser.add_argument("--mark-size", type=float, default=0.0, help="draw each marked cell at least this wide and high (um), about its centre")
 parser.add_argument("--nets", help="a file whose lines start with net names: draw only the wiring of these nets")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
@@ -83,7 +84,9 @@ for name, x, y, width, height in macros:
 # Fill the marked cells on a layer of their own
 mark = layout.layer(1001, 0)
 for x, y, width, height in marked:
-    top.shapes(mark).insert(db.DBox(x, y, x + width, y + height))
+    grow_x = max(0.0, args.mark_size - width) / 2
+    grow_y = max(0.0, args.mark_size - height) / 2
+    top.shapes(mark).insert(db.DBox(x - grow_x, y - grow_y, x + width + grow_x, y + height + grow_y))
 
 # Keep the top's own wiring on M2 to M7, without the cells, and the supply mesh above M7
 colours = {
