@@ -167,7 +167,9 @@ for {set bank 0} {$bank < $banks} {incr bank} {
     set ram_name "u_strip.g_bank\[$bank\].u_bank.u_ram"
     set ram [get_cells -quiet $ram_name]
     set ram_inputs [expr {[llength $ram] ? [macro_pins $ram_name {addr_in* ce_in we_in}] : {}}]
-    set output [get_cells -quiet "u_strip.bank_out_q\[$bank\]*"]
+    # Release 3.0 holds each bank's output station in the generate block of its gate
+    set output_patterns "u_strip.bank_out_q\[$bank\]* u_strip.g_out\[$bank\].bank_out_q*"
+    set output [get_cells -quiet $output_patterns]
     set crossbar_in [get_cells -quiet "u_strip.xbar_in_q\[$bank\]*"]
 
     # Count each station's registers, so that a station short of bits is seen as well
@@ -184,7 +186,7 @@ for {set bank 0} {$bank < $banks} {incr bank} {
     set paths [list \
         $requests [data_pins "u_strip.bank_addr_q\[$bank\]* u_strip.bank_ce_q\[$bank\]* u_strip.bank_we_q\[$bank\]*"] \
         $address $ram_inputs \
-        $ram [data_pins "u_strip.bank_out_q\[$bank\]*"] \
+        $ram [data_pins $output_patterns] \
         $output [data_pins "u_strip.xbar_in_q\[$bank\]*"] \
         $crossbar_in $crossbar_out_pins \
         ]

@@ -55,8 +55,8 @@ CLASSES = [
     ("clock-tree buffers", r"(BUF|INV|CKINV)\w*", r"clk(buf|inv|load)_\S+"),
     ("registers", r"(SDF|DFF|DHL|DLL)\w*", r".*"),
     ("tie cells", r"TIE(HI|LO)\w*", r".*"),
-    ("hold and timing-repair buffers", r"(BUF|INV|CKINV)\w*", r"(hold|rebuffer|fanout|load_slew|port_buffer|split|wire|max_length|max_cap)\d+"),
-    ("scan-enable tree", r"BUF\w*", r"scan_en_tree_\w+"),
+    ("hold and timing-repair buffers", r"(BUF|INV|CKINV)\w*", r"(hold|rebuffer|fanout|load_slew|port_buffer|split|wire|max_length|max_cap|hold_branch)\d+"),
+    ("scan-enable and scan-mode trees", r"BUF\w*", r"scan_(en|mode)_tree_\w+"),
     ("combinational", r"\w+_ASAP7_75t_(L|SL|R)", r"(_\d+_|remap\d+)"),
 ]
 CLASS_ORDER = [f"macro {cell}" for cell in MACROS] + [name for name, _, _ in CLASSES]
@@ -66,7 +66,7 @@ REST = "the rest"
 
 # Register groups: label, the registers' name pattern
 GROUPS = [
-    ("u_strip.bank_out_q", r"u_strip\.bank_out_q"),
+    ("u_strip.bank_out_q", r"u_strip\.(g_out\[\d+\]\.)?bank_out_q"),
     ("u_strip.bank_wdata_q", r"u_strip\.bank_wdata_q"),
     ("u_strip.xbar_wr_data_q", r"u_strip\.xbar_wr_data_q"),
     ("u_strip.xbar_in_q", r"u_strip\.xbar_in_q"),
