@@ -28,3 +28,11 @@ set hold_branch_ports {axi_awready axi_wready axi_arready}
 # placement with the stream unit's gate, and the signal tree, which takes
 # buffers and inverters alone as repeaters, found one load inverted.
 lappend dont_use CKINVDC*
+
+# One gcell at capacity in the AXI band
+# With the bank output stations in their gates' generate blocks, the first
+# global route had one gcell at the die's foot beside the axi_rdata pins
+# with its horizontal usage equal to its capacity (21 of 21), among the hold
+# buffers of the AXI inputs (runs/lp-3.rst). Detailed routing is left to
+# resolve it, and sign-off's routing check judges the result.
+set route_max_overflow 1
