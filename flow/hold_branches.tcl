@@ -5,8 +5,8 @@
 # setup room, and for the AXI ready inputs that was the shared ready net:
 # two buffers there slowed every ready path by 55 ps. Each endpoint of the
 # ports' cones that misses hold by the repair margin gets a buffer of its
-# own, in front of its pin, and for the repair pass that follows each net of
-# the cones that reaches more than one register is kept from repair.
+# own on its branch, and for the repair pass that follows each net of the
+# cones that reaches more than one register is kept from repair.
 
 # Registers, macros and clock gates end a cone
 proc branch_end {inst} {
@@ -44,27 +44,49 @@ proc branch_reach {net} {
     return $ends
 }
 
+# Setup slack through a pin in ps, or a large figure where no path is timed
+proc branch_setup_room {pin} {
+    set slack [get_property $pin slack_max]
+    expr {[string is double -strict $slack] ? $slack : 1e6}
+}
+
 # Buffer each endpoint of the ports' cones that misses hold by the margin
-# A buffer goes in front of the endpoint's pin alone, round by round, until
-# no endpoint misses or the rounds run out.
+# Each miss takes its buffer on the pin of its hold path nearest the endpoint
+# that keeps hold_branch_setup_guard of setup slack, so that the buffer
+# lengthens the short branch and not the endpoint's long path, or on the
+# endpoint's own pin where no pin of the path has that room. Rounds repeat
+# until no endpoint misses or the rounds run out.
 proc hold_branches_buffer {} {
-    global hold_branch_ports hold_repair_margin hold_branch_buffer hold_branch_rounds
+    global hold_branch_ports hold_repair_margin hold_branch_buffer hold_branch_rounds hold_branch_setup_guard
     set ports [get_ports $hold_branch_ports]
     set added 0
     for {set round 1} {$round <= $hold_branch_rounds} {incr round} {
-        set pins {}
+        set targets {}
+        set ends 0
+        set at_end 0
         foreach path [find_timing_paths -from $ports -path_delay min -slack_max $hold_repair_margin \
                           -group_path_count 100000 -endpoint_path_count 1] {
-            set pin [get_property $path endpoint]
-            if {[string first / [get_full_name $pin]] < 0} continue
-            if {[get_full_name $pin] ni [lmap other $pins { get_full_name $other }]} { lappend pins $pin }
+            set end [get_property $path endpoint]
+            if {[string first / [get_full_name $end]] < 0} continue
+            incr ends
+            set target $end
+            foreach pin [lreverse [[$path path] pins]] {
+                set name [get_full_name $pin]
+                if {[string first / $name] < 0 || [get_property $pin direction] ne "input"} continue
+                if {[branch_setup_room $pin] >= $hold_branch_setup_guard} {
+                    set target $pin
+                    break
+                }
+            }
+            if {$target eq $end} { incr at_end }
+            dict set targets [get_full_name $target] $target
         }
-        if {![llength $pins]} break
-        foreach pin $pins {
+        if {![dict size $targets]} break
+        dict for {name pin} $targets {
             insert_buffer -load_pins $pin -buffer_cell $hold_branch_buffer -buffer_name hold_branch -net_name hold_branch_net
             incr added
         }
-        puts "hold branches: round $round, [llength $pins] endpoints under the $hold_repair_margin ps margin buffered"
+        puts "hold branches: round $round, $ends endpoints under the $hold_repair_margin ps margin, [dict size $targets] buffers ($at_end at an endpoint's own pin)"
     }
     return $added
 }

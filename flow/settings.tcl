@@ -123,6 +123,7 @@ set hold_repair_margin 15
 set hold_branch_ports {}
 set hold_branch_buffer BUFx2_ASAP7_75t_L
 set hold_branch_rounds 6
+set hold_branch_setup_guard 40
 
 # ECO
 set port_buffer BUFx4_ASAP7_75t_L
