@@ -36,3 +36,10 @@ lappend dont_use CKINVDC*
 # buffers of the AXI inputs (runs/lp-3.rst). Detailed routing is left to
 # resolve it, and sign-off's routing check judges the result.
 set route_max_overflow 1
+
+# Spare clusters at a 24 um cover
+# In the full run of 69f7887, release 3.0's repair left four cells up to
+# 30.6 um from a cluster, over the sizing rule's 30 um: at release 2.1's
+# cover of 26 um the legalizer and the later repair buffers had 4 um. A
+# cover of 24 um leaves 6 um (runs/lp-2.rst).
+dict set spare_field cover 24.0
