@@ -16,21 +16,23 @@ LP_PATCHES := $(ECO2_PATCHES) lp/rtl.patch lp/tb.patch
 LP_NEW_RTL := rtl/gpa_memgate.sv
 LP_RTL = $(patsubst rtl/%,$(LP_SRC)/rtl/%,$(filter rtl/gpa_pkg.sv,$(RTL_SOURCES)) $(SPARES_NEW_RTL) $(LP_NEW_RTL) $(filter-out rtl/gpa_pkg.sv,$(RTL_SOURCES)))
 LP_SETTINGS ?= $(SPARES_SETTINGS) flow/lp_3.0.tcl
+# Simulation model of the memory gates' cell, which the locked models lack
+LP_MODELS := lp/models/ICGx8DC_ASAP7_75t_L.sv
 LP_CONFIG := signoff/$(TOP)_lp.toml
 
 LP_VARS = GRADE=1200 SPARES=2.1 LP=3.0 BUILD=$(LP_DIR) RTL_SOURCES="$(LP_RTL)" \
   FUNC_SDC=$(GRADE_FUNC_SDC) SHIFT_SDC=$(GRADE_SHIFT_SDC) CHECKS_SDCS="$(GRADE_FUNC_SDC) $(GRADE_SHIFT_SDC)" \
   SIGNOFF_CONFIG=$(LP_CONFIG) SIGNOFF_BUILD=$(BUILD) FLOW_SETTINGS="$(LP_SETTINGS)" FLOW_INPUTS="$(GRADE_INPUTS)" \
   FLOORPLAN_CELL_AREA=$(GRADE_CELL_AREA) SYNTH_DONT_TOUCH="$(SPARES_DONT_TOUCH)" ECO_ROUNDS=$(SPARES_ECO_ROUNDS) \
-  CHECKS_CELL_MODELS="$(wildcard tb/models/*.sv) $(SPARES_MODELS)" REVISION_RELEASE=3.0 INSERTION_PORT_GATES_ALLOWED=0
+  CHECKS_CELL_MODELS="$(wildcard tb/models/*.sv) $(SPARES_MODELS) $(LP_MODELS)" REVISION_RELEASE=3.0 INSERTION_PORT_GATES_ALLOWED=0
 
 # Release 2.2's sources with the respin's patch
 # The frozen sources get the patches of releases 1.1, 2.0, 2.1 and 2.2 and
 # then the respin's own; the design description names the copies, and the
-# simulator's file list gains the revision cells' models and the memory gate
-# wrapper.
+# simulator's file list gains the revision cells' models, the memory gate
+# wrapper and its cell's model.
 $(LP_DIR)/src.md5: FORCE
-	$(call stamp,$(LP_PATCHES) $(SPARES_MODELS) $(RTL_SOURCES) $(wildcard tb/*.sv tb/*.f tb/models/*.sv) design.json,$(GRADE_PERIOD_NS) $(GRADE_FUNC_SDC))
+	$(call stamp,$(LP_PATCHES) $(SPARES_MODELS) $(LP_MODELS) $(RTL_SOURCES) $(wildcard tb/*.sv tb/*.f tb/models/*.sv) design.json,$(GRADE_PERIOD_NS) $(GRADE_FUNC_SDC))
 
 $(LP_SRC)/design.json: $(LP_DIR)/src.md5
 	rm -rf $(LP_SRC) && mkdir -p $(LP_SRC)
@@ -42,7 +44,7 @@ $(LP_SRC)/design.json: $(LP_DIR)/src.md5
 	python3 scripts/grade_design.py --design $(LP_SRC)/design.json --src $(LP_SRC) \
 	  --clock clk --period $(GRADE_PERIOD_NS) --sdc $(GRADE_FUNC_SDC)
 	{ sed -E -e 's#^(rtl|tb)/#$(LP_SRC)/\1/#' -e 's#^($(LP_SRC)/rtl/gpa_pkg.sv)$$#\1\n$(LP_SRC)/$(SPARES_NEW_RTL)\n$(LP_SRC)/$(LP_NEW_RTL)#' $(LP_SRC)/tb/files.f; \
-	  for model in $(SPARES_MODELS); do echo $$model; done; } > $(LP_SRC)/files.f
+	  for model in $(SPARES_MODELS) $(LP_MODELS); do echo $$model; done; } > $(LP_SRC)/files.f
 
 lp-src: $(LP_SRC)/design.json
 
