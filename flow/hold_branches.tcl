@@ -93,10 +93,15 @@ proc hold_branches_buffer {} {
 
 # Buffer the misses, keep the shared nets of the named ports' cones from
 # repair, and return them
-proc hold_branches_hold {} {
+# Before the routed wires are extracted (step defer), the cones are kept
+# from hold repair whole and nothing is buffered: a branch chosen on the
+# placement's estimates lost 35 ps of its setup room by the finish stage, and
+# its two buffers left the AXI ready class at +6.1 ps there.
+proc hold_branches_hold {{step repair}} {
     global hold_branch_ports
     if {![llength $hold_branch_ports]} { return {} }
-    set added [hold_branches_buffer]
+    set added [expr {$step eq "defer" ? 0 : [hold_branches_buffer]}]
+    set least [expr {$step eq "defer" ? 0 : 1}]
     upvar #0 branch_reach_of reach
     array unset reach
     set block [ord::get_db_block]
@@ -113,7 +118,7 @@ proc hold_branches_hold {} {
         foreach net $front {
             if {[dict exists $seen [$net getName]]} continue
             dict set seen [$net getName] 1
-            if {[llength [branch_reach $net]] > 1 && ![$net isDoNotTouch]} {
+            if {[llength [branch_reach $net]] > $least && ![$net isDoNotTouch]} {
                 $net setDoNotTouch 1
                 lappend held $net
             }

@@ -74,8 +74,8 @@ repair_design
 apply_vt_cones
 repair_timing -setup -setup_margin $setup_repair_margin
 apply_vt_cones
-# The shared inputs' hold buffers go on their branches (G-6)
-set held [hold_branches_hold]
+# The shared inputs' hold buffers go on their branches in the ECO stage (G-6)
+set held [hold_branches_hold defer]
 repair_timing -hold -hold_margin $hold_repair_margin
 hold_branches_free $held
 detailed_placement
