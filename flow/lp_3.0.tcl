@@ -29,14 +29,6 @@ set hold_branch_ports {axi_awready axi_wready axi_arready}
 # buffers and inverters alone as repeaters, found one load inverted.
 lappend dont_use CKINVDC*
 
-# One gcell at capacity in the AXI band
-# With the bank output stations in their gates' generate blocks, the first
-# global route had one gcell at the die's foot beside the axi_rdata pins
-# with its horizontal usage equal to its capacity (21 of 21), among the hold
-# buffers of the AXI inputs (runs/lp-3.rst). Detailed routing is left to
-# resolve it, and sign-off's routing check judges the result.
-set route_max_overflow 1
-
 # Spare clusters at a 24 um cover
 # In the full run of 69f7887, release 3.0's repair left four cells up to
 # 30.6 um from a cluster, over the sizing rule's 30 um: at release 2.1's
