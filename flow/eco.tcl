@@ -76,7 +76,7 @@ puts "eco: $buffered ports buffered"
 # Standing cells are locked while the new and resized ones are legalized, so
 # that the routing of the rest stays as it is.
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $eco_setup_margin
 # The shared inputs' hold buffers go on their branches (G-6)
 set held [hold_branches_hold]
 repair_timing -hold -hold_margin $hold_repair_margin

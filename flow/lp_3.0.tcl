@@ -35,3 +35,11 @@ lappend dont_use CKINVDC*
 # cover of 26 um the legalizer and the later repair buffers had 4 um. A
 # cover of 24 um leaves 6 um (runs/lp-2.rst).
 dict set spare_field cover 24.0
+
+# Setup repair to 25 ps in the ECO stage
+# The repair before it works to a margin of 0 on the routed wires, so a class
+# stays wherever placement left it above 0. With no hold buffer left on the
+# ready inputs, the AXI ready class stood at +8.9 ps at the finish stage of
+# 8c1f91a's layout, on a BUFx2 that drives 31 loads with a 104 ps edge; the
+# class must reach +20 ps at SS.
+set eco_setup_margin 25

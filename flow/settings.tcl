@@ -127,6 +127,7 @@ set hold_branch_setup_guard 40
 
 # ECO
 set port_buffer BUFx4_ASAP7_75t_L
+set eco_setup_margin 0
 
 # Routing
 # M2 and M3 keep a quarter of their tracks for cell pin access. Above them
