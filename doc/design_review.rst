@@ -338,3 +338,63 @@ in the fixed clusters against the change's needs. G-6 comes from the review of r
      - A metal-only change cannot remove them, and release 2.2 leaves them. The integration notes say that the next re-layout should mend hold on the capturing branch alone; the README keeps the finding among the weaknesses.
      - Release 2.2's class table (AXI ready class unchanged, ``runs/eco2-2.rst``)
 
+
+The low-power respin (release 3.0)
+==================================
+
+The plan's low-power respin was reviewed against the requirements, the plan's sections before it,
+the tree stage, the strip memory, the factor generator, the AXI ports, release 2.2's bank latency
+note, the memory models and the kit's Liberty for the clock gate and the memories. The power
+estimate (26 pins at 3.23 mW, about 74 mW saved, about 133 mW left against the 140 mW ceiling) was
+recomputed and found sound. G-7 to G-9 come from the review of release 2.2, and G-6 from that of
+release 2.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - LP-1
+     - high
+     - The tree stage stops on a macro clock pin reached through anything but buffers, and a gate hung as a plain sink puts the SRAM edge one gate delay (about 37 ps at FF) after its stations, against 24 to 30 ps of hold at the SRAM edge in release 2.2. Sign-off's clocks check leaves out macros and clock gates.
+     - The tree stage hangs each memory gate by its clock input, moves it beside its macro's pin and taps it as many stages up the tree as its own delay stands for; the memory gates are ICGx8DC, whose edge into the 25 fF pin meets the 60 ps limit. The insertion report gives every macro pin against its stations and counts the hold cells at the macro inputs.
+     - The tree stage's run with all 26 gates, the bank latency note's hold at the SRAM edge at FF and the insertion report's hold-cell count, each against release 2.2's (``runs/lp-4.rst``)
+   * - LP-2
+     - medium
+     - Forcing ``scan_mode`` opens the factor generators' gates too and breaks the twiddle unit, the strip assertion on ``bank_out_q`` holds by construction once the read tag is the gate's enable, and the bank latency bench finds arrivals by a change of word, which held stations hide.
+     - The memory gates have a wrapper of their own, ``gpa_memgate``, and ``make lp-open-workload`` runs the whole workload test with an always-open model of it; the bank latency benches match each arrival on the strip's read tag.
+     - ``make lp-open-workload`` (passes), ``make lp-open-plants`` (a late row-buffer read and a late table read fail it and pass with the real gates), ``make lp-latency-faults`` (a held stream station passes the word match and fails the tag match); all in CI step ``lp``
+   * - LP-3
+     - medium
+     - The stream unit's beat registers are AXI port registers, so behind a gate they would arrive a gate delay late while the clocks check holds port registers near the mean arrival.
+     - No register on a port path is gated: the AXI port registers, the write queue's head, the pass-through stages and every register that a port reaches keep the ungated clock.
+     - Sign-off ``clocks`` and the port classes in ``slack``; the insertion report's port-register rows at SS, TT and FF, which fail on any port register behind a gate (``runs/lp-4.rst``)
+   * - LP-4
+     - medium
+     - A gate that delays a capture station against its launch station lands on the 17.6 to 19.6 ps hold class into ``xbar_in_q`` and ``operand_q``.
+     - Only the bank output stations (whose launch is the gated SRAM, with over 150 ps of hold) and the stream unit's write words are gated; ``xbar_in_q``, ``xbar_out_q`` and the write and stream stations stay ungated.
+     - The bank latency note's hold table at FF, station by station against release 2.2 (``doc/bank_latency_3.0.rst``, ``runs/lp-4.rst``)
+   * - G-6
+     - low
+     - Hold repair put two buffers (55 ps) on the shared AXI ready net, which took the AXI ready class from +28.8 ps to +4.9 ps.
+     - Closed in release 3.0: the ready cones' hold is mended in the ECO stage on the extracted wires, each miss on its own branch, with the cones' shared nets kept from the repair, and the ECO stage repairs setup to 25 ps (three attempts, ``runs/lp-3.rst``).
+     - Release 3.0's class table and sign-off ``slack`` (``runs/lp-4.rst``)
+   * - G-7
+     - low
+     - M5 and V4 changed in release 2.2 because the routing stage reroutes each touched net whole; keeping a touched net's wiring and routing only its new branch would have held both (six masks instead of eight).
+     - Not exercised by a full-mask layout. The integration notes make it the first step of the next metal-only change on release 3.0.
+     - The integration notes' section on release 3.0's next change
+   * - G-8
+     - low
+     - The views comparison's tolerance for held port arcs (2 ps) was set after the scratch trial had moved two pass-through arcs by 1.6 ps.
+     - The specification states the tolerance for the next metal-only change, with its reason (coupling to the new wires), before that change is made.
+     - The specification's section "The low-power respin (release 3.0)"
+   * - G-9
+     - medium
+     - Release 2.2's ``make signoff`` did not run to its end, because the disk filled, and releases 2.1 and 2.2 were signed off by their own targets.
+     - ``make signoff`` checks the free space first (60 GB), fails with a message when there is too little, and writes the space that it took. The full run of ``69f7887`` ran to its end in one piece; release 3.0's misses in it were mended afterwards and signed off by ``make signoff-3.0``, so a full run on the mended commit is still owed.
+     - ``runs/lp-2.rst`` (the run and its space), ``runs/lp-4.rst``; the check seen to fail on a folder with too little space

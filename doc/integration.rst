@@ -756,6 +756,120 @@ change there also takes clusters farther off. The field's own check on release 2
 spares as logic and reports what is left by unit and domain. The tie nets, chains and trees of the
 free spares are as in release 2.1.
 
+Release 3.0, the low-power respin
+=================================
+
+Release 3.0 is a new full-mask layout of the grade with release 2.2's function, ports, pins, pin
+order, outline, register map and cycles, and REVISION 0x04. A top that holds release 2.2 takes
+release 3.0 by all of its views: the abstract and the pin tables are release 2.2's, and the
+placement, clock tree, wiring and timing models are new. The figures below come from the full run of
+``runs/lp-2.rst``.
+
+Power
+-----
+
+Release 3.0 draws 128.0 mW over the workload at TT (sign-off's ``power_mw``), against release
+2.2's 207.2 mW, with a static drop of 1.02%. The chip's power budget should use 128.0 mW for this
+block. That figure holds in silicon as well as in the analysis, since a gated memory sees only the
+edges on which it reads or writes; what the memory models overstate is the saving against release
+2.2, whose idle edges cost less in a real memory than its figure shows.
+
+.. table:: Release 3.0's power by lever at TT (mW; sign-off figures and per-instance tables)
+
+   =====================================  ===========  ===========
+   Part                                   Release 2.2  Release 3.0
+   =====================================  ===========  ===========
+   strip banks (8), gated clocks          27.6         4.6
+   row buffers (8), gated clocks          52.8         5.6
+   twiddle tables (2), gated clocks       6.7          2.7
+   bank output stations, gated            2.6          0.3
+   stream write words, gated              0.5          0.04
+   clock tree buffers and gates           12.0         11.2
+   macros' full-load figures (locked)     68.6         68.6
+   everything else                        36.4         35.0
+   total                                  207.2        128.0
+   =====================================  ===========  ===========
+
+The clock gates
+---------------
+
+Release 3.0 has 45 clock gates: 26 memory gates (ICGx8DC, one beside each macro clock pin, named
+``*.u_clock_gate.u_icg``, ``*.u_write_gate.u_icg`` and ``*.u_read_gate.u_icg``), eight on the bank
+output stations (``u_strip.g_out[b].u_gate.u_icg``), one on the stream unit's write words and the
+ten of the lanes, factor generators and power unit that earlier releases had. Every gate's test
+input is ``scan_mode``, so in test every memory and register is clocked on every edge. No register
+on a port path is behind a gate: the insertion report counts 0 at every port group. The memory gates
+are hung on the register tree by their clock input, tapped two stages (one gate three) above their stations' leaf,
+so that each gated pin lands near its stations. The layout picture marks them:
+
+.. image:: layout_3.0.png
+   :width: 600
+
+The insertion report gives every gated branch against the ungated registers and every macro pin
+against its stations; the table below sums it up at SS and FF (ps, pin less the mean of the registers
+that launch into or capture from the macro). The row buffers' pins land early, which costs setup
+at their inputs and none of their hold; the bank latency note gives the hold at each bank's SRAM
+edge at FF, 22.0 to 37.5 ps (release 2.2: 24.3 to 29.5 ps). Hold cells on the nets into the macros'
+data inputs fell from 1,128 in release 2.2 to 657.
+
+.. table:: Macro clock pins against their stations
+
+   ==================  ===============  ===============  ===============  ===============
+   Macros              2.2, SS          2.2, FF          3.0, SS          3.0, FF
+   ==================  ===============  ===============  ===============  ===============
+   strip banks         +7.4 to +48.5    +2.9 to +34.7    -11.0 to +17.9   -11.2 to +19.4
+   row buffers         +8.8 to +16.9    +3.3 to +11.4    -89.5 to -1.4    -64.6 to -3.4
+   twiddle tables      -45.9 to -45.2   -27.5 to -26.9   +10.3 to +12.1   +11.4 to +13.0
+   ==================  ===============  ===============  ===============  ===============
+
+Insertion and port timing
+-------------------------
+
+The new tree is deeper than release 2.2's: the mean ``clk`` insertion at the registers is 208.3 ps at
+SS and 142.1 ps at FF (release 2.2: 186.9 and 126.2 ps), and ``hclk``'s is 90.1 and 60.1 ps (86.3 and
+57.8). A top balanced to release 2.2 must take the new figures from release 3.0's timing models. The
+port registers stay within 11.3 ps of the mean at every corner. The table gives the port figures
+(ps, after the clock pin's edge, from ``make lp-insertion-report``) and each budget's margin at SS.
+
+.. table:: Port timing of release 3.0 against release 2.2
+
+   =====================================  ======  ===========  ===========  ========================
+   Figure                                 Corner  Release 2.2  Release 3.0  Budget and margin (3.0)
+   =====================================  ======  ===========  ===========  ========================
+   ``axi_*`` inputs, latest arrival       SS      588.6        638.7        380 ps, 258.7 ps left
+   ``axi_*`` inputs, earliest arrival     FF      91.7         116.4        0 ps
+   ``pt_in_*`` inputs, latest arrival     SS      705.1        744.0        425 ps, 319.0 ps left
+   ``pt_in_*`` inputs, earliest arrival   FF      93.4         116.8        0 ps
+   ``ahb_*`` inputs, latest arrival       SS      1222.5       1349.2       1.0 ns, 349.2 ps left
+   ``axi_*`` outputs, largest             SS      433.7        481.4        met in sign-off
+   ``pt_out_*`` outputs, largest          SS      501.8        542.6        met in sign-off
+   ``ahb_*`` outputs, largest             SS      280.7        286.8        met in sign-off
+   ``irq``, largest                       SS      258.4        266.3        met in sign-off
+   =====================================  ======  ===========  ===========  ========================
+
+Every port's arcs moved, since the layout is new: ``make lp-compare-views`` lists 10,250 arcs
+changed against release 2.2's models (``build/lp/compare/liberty.rst``), and finds the abstract and
+the four pin tables equal. Sign-off's ``slack`` and ``clocks`` checks judge the port budgets from
+the mean clock arrival, and both pass.
+
+The next change
+---------------
+
+A metal-only change on release 3.0 starts from its spare list (``gdynia_pa_spares.csv`` in its
+views), whose spare field is made to release 2.1's sizing rule. Two rules apply that release 2.2
+did not have:
+
+- Keep each touched net's existing wiring and route only its new branch. Release 2.2's routing stage
+  rerouted each touched net whole, so three of them left M5 and V4 and those masks changed with the
+  rest (eight masks instead of six). Held wiring keeps every layer above the change (G-7).
+- Hold the arcs of every port that the change does not touch within 2 ps in the views comparison,
+  and list every move past 0.5 ps. New wires couple to the nets beside them: in release 2.2's
+  scratch trial two pass-through inputs whose first buffers stood beside the change moved by 1.6 ps
+  (G-8).
+
+The memory gates, the bank output stations' gates and the stream unit's gate are on the clock trees
+and are not spares; a change must not take their enables or move them.
+
 Scan
 ====
 
@@ -783,6 +897,10 @@ and 340 on chain 7, of which 42 ``clk`` and 6 ``hclk`` flops are spares. A spare
 any other, so a pattern for release 2.1 must allow for them, and a later metal-only change leaves the
 chains as they are.
 
+Release 3.0's chains hold 2,388 flops on each of chains 0 to 5, 2,382 on chain 6 and 341 on chain 7,
+its own spare flops among them. Chains 0 to 6 leave ``scan_out`` true and chain 7 complemented
+(``make lp-check-scan-shift``), so a pattern for release 3.0 is built from its own netlist.
+
 .. include:: bank_latency.rst
 
 .. include:: bank_latency_2.0.rst
@@ -790,6 +908,8 @@ chains as they are.
 .. include:: bank_latency_2.1.rst
 
 .. include:: bank_latency_2.2.rst
+
+.. include:: bank_latency_3.0.rst
 
 Hand-off views
 ==============

@@ -2,7 +2,7 @@
 Gdynia-PA releases
 ==================
 
-Gdynia-PA has five releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
+Gdynia-PA has five releases, and a sixth, the low-power respin 3.0, is signed off but not yet made. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
 1.0, as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and
 budgets. Release 2.0 is release 1.1's function closed with the core clock at 1.2 GHz (833 ps), with a
 new placement and clock tree in release 1.1's outline, pins and pin order. Release 2.1 is release 2.0
@@ -83,6 +83,22 @@ DEF and keeps the pins, the pin order and the outline. The function, register ma
 and interface document are release 1.1's, so software cannot tell the grade from release 1.1 and
 needs no change.
 
+Release 3.0 (not made)
+======================
+
+Release 3.0 is the grade laid out anew with release 2.2's function and register map, ID 0x4750_4104
+(REVISION 0x04), and clock gates on its 26 macro clock pins, its bank output stations and its stream
+write words, which take the workload's power to 128.0 mW. Its outline, pins and pin order are
+release 2.2's (its ``[frozen]`` table starts from the release 2.2 DEF), and every block takes release
+2.2's cycles. It is built in ``build/lp`` from release 2.2's sources with ``lp/rtl.patch`` and the
+bench with ``lp/tb.patch`` (``runs/rtl-change-4.rst``), by the same stage scripts with the settings of
+``flow/lp_3.0.tcl`` read after release 2.1's (``runs/lp-1.rst`` to ``runs/lp-4.rst``). Its sign-off
+configuration is ``signoff/gdynia_pa_lp.toml``, which includes the specification's locked limits of
+the respin. ``make signoff-3.0`` on ``f65d508`` printed ``SIGNOFF PASS gdynia_pa_lp: 29 passed``
+with every own check (``runs/lp-4.rst``), but ``make signoff`` has not yet run in one piece on those
+sources, so no release commit is named. It hands over the views below, with its spare list, and
+software tells it from release 2.2 by REVISION alone.
+
 Release 2.2
 ===========
 
@@ -117,8 +133,8 @@ Views handed over
 ``make views`` builds the 1.0 views into ``build/views``, ``make eco1-views`` the 1.1 views into
 ``build/eco1/views``, ``make grade-views`` the 2.0 views into ``build/g1200/views``, ``make
 spares-views`` the 2.1 views, with the spare list, into ``build/spares/views``, and ``make
-eco2-views`` the 2.2 views, with the spare list and the mask list, into ``build/eco2/views``; none
-is committed.
+eco2-views`` the 2.2 views, with the spare list and the mask list, into ``build/eco2/views``, and
+``make lp-views`` the 3.0 views, with the spare list, into ``build/lp/views``; none is committed.
 Each set is read back by ``make check-views`` (the grade's by ``make grade-check-views``, release
 2.1's by ``make spares-check-views``):
 the LEF against the GDS, and each of the four timing models against flat routed timing. ``make
@@ -126,7 +142,8 @@ compare-views`` shows that the 1.1 abstract and pin tables equal 1.0's and lists
 arc of ``ahb_*`` and ``irq``; ``make grade-compare-views`` compares 2.0's with 1.1's in the same way and
 lists the changed arcs of every port group, ``make spares-compare-views`` compares 2.1's with
 2.0's, and ``make eco2-compare-views`` 2.2's with 2.1's, holding the arcs of every port group but the
-AHB ports and ``irq``. Release 2.2's hand-off netlist is proved equal to its RTL by ``make
+AHB ports and ``irq``; ``make lp-compare-views`` compares 3.0's with 2.2's and lists the changed
+arcs of every port group. Release 2.2's hand-off netlist is proved equal to its RTL by ``make
 eco2-lec-change``. The integration notes explain how to use each view.
 
 .. table:: Views of each release
@@ -144,9 +161,9 @@ eco2-lec-change``. The integration notes explain how to use each view.
    Parasitics                                        ``gdynia_pa_ss.spef``, ``gdynia_pa_tt.spef``,
                                                      ``gdynia_pa_ff.spef``
    Constraints                                       ``gdynia_pa_func.sdc``, ``gdynia_pa_shift.sdc``,
-                                                     the same in 1.0 and 1.1; 2.0's and 2.1's with the
-                                                     833 ps clock and the bounds derived from it
-   Spare list (releases 2.1 and 2.2)                 ``gdynia_pa_spares.csv``: every spare cell's
+                                                     the same in 1.0 and 1.1; those of 2.0 to 3.0 with
+                                                     the 833 ps clock and the bounds derived from it
+   Spare list (releases 2.1, 2.2 and 3.0)            ``gdynia_pa_spares.csv``: every spare cell's
                                                      name, kind, cell, clock domain, cluster, place
                                                      and use (the gate that took it, or ``free``);
                                                      ``doc/spares_2.1.png`` (committed) shows the field
@@ -161,15 +178,17 @@ eco2-lec-change``. The integration notes explain how to use each view.
    Bank latency note (committed)                     ``doc/bank_latency.rst``, measured on the 1.1
                                                      layout; 1.0 gave the same latencies and station
                                                      slacks within 0.1 ps; ``doc/bank_latency_2.0.rst``,
-                                                     ``doc/bank_latency_2.1.rst`` and
-                                                     ``doc/bank_latency_2.2.rst`` measured on the 2.0,
-                                                     2.1 and 2.2 layouts
+                                                     ``doc/bank_latency_2.1.rst``,
+                                                     ``doc/bank_latency_2.2.rst`` and
+                                                     ``doc/bank_latency_3.0.rst`` measured on the 2.0,
+                                                     2.1, 2.2 and 3.0 layouts
    ================================================  ==================================================
 
 Listed misses
 =============
 
-None: no check failed in any release, and the open-items list (``signoff/pending`` for releases 1.0
-and 1.1, ``tb/pending`` since the testbench was locked for release 2.0, also for releases 2.1 and
-2.2) is empty. The known weaknesses
-that no check fails are listed in the README.
+None in releases 1.0 to 2.2: no check failed, and the open-items list (``signoff/pending`` for
+releases 1.0 and 1.1, ``tb/pending`` since the testbench was locked for release 2.0, also for
+releases 2.1, 2.2 and 3.0) is empty. Release 3.0 failed the sign-off ``rtl`` check, the clock report
+and the spare field's reach in the full run of ``69f7887`` (``runs/lp-2.rst``); each was mended and
+passes in ``runs/lp-4.rst``. The known weaknesses that no check fails are listed in the README.

@@ -707,6 +707,13 @@ outline of every later layout.
                pair of tie cells each (``gpa_revision_cells``);    metal-only change can set REVISION. The
                the value is unchanged. The change is a patch of    RTL is proved equivalent to release
                the grade's sources (``spares/rtl.patch``).         2.0's (``runs/rtl-change-2.rst``).
+   gpa_regs    Release 2.2: LOCK at 0x01C and REVISION 0x03        A functional change, made in metal on
+               (``eco/eco2/rtl.patch``).                           release 2.1's layout
+                                                                   (``runs/rtl-change-3.rst``).
+   several     Release 3.0: a clock gate on each macro clock pin   The low-power respin: the workload's
+               (``gpa_memgate``), gates on the bank output         power under the specification's 140 mW
+               stations and the stream write words, ``scan_mode``  ceiling (``runs/lp-1.rst``,
+               down to them, REVISION 0x04 (``lp/rtl.patch``).     ``runs/rtl-change-4.rst``).
    ==========  ==================================================  ========================================
 
 Floorplan
@@ -1099,3 +1106,83 @@ the vias up to V4; three touched nets ran through V4 to M5 in release 2.1 and no
 for them, so V5 and the layers above are held (``runs/eco2-1.rst``). The mask list handed over with
 the views names each GDS layer, changed or not.
 
+
+The low-power respin (release 3.0)
+==================================
+
+Release 3.0 is the grade laid out anew with release 2.2's function in RTL (LOCK at 0x01C) and
+REVISION 0x04 (ID 0x4750_4104), and with clock gates on idle memories and idle register groups.
+Everything that the chip sees is release 2.2's: the 1.2 GHz clock and the grade's other limits,
+the outline, pins and pin order, the register map and the cycles of every block (49,023 for the
+first 4,096-bit block of sign-off's workload run). Its level is ``gdynia_pa_lp``
+(``signoff/gdynia_pa_lp.toml``, which includes the specification's limits of the respin: the
+grade's, with the workload's power at most 140 mW); its frozen check keeps the pins, pin order and
+outline of release 2.2's DEF. It keeps the spare field of release 2.1, made by the same stage to the
+same sizing rule, and the revision cells. The RTL change is ``lp/rtl.patch`` on release 2.2's sources
+(``runs/rtl-change-4.rst``), and the bench is the locked bench with the patches of releases 1.1 and
+2.2 and ``lp/tb.patch``, which changes only the ID.
+
+Clock gates. Each of the 26 macro clock pins has a gate of its own behind the wrapper
+``gpa_memgate``: the eight banks and two tables on their ``ce``, and the row buffers' write and read
+clocks apart, on ``wen`` and ``ren``. Each gate opens on exactly the edges where its macro reads or
+writes, and the macro's enable pin stays driven as before. Each bank's output station
+``bank_out_q`` loads only on the edge after a read of its bank, and the stream unit's write words
+only with a drain request. Every gate's test input is ``scan_mode``, so every memory and register is
+clocked on every edge in test. No register on a port path is gated, and the crossbar stations
+``xbar_in_q`` and ``xbar_out_q`` stay on the ungated clock, since their hold at FF is the block's
+tightest; ``runs/lp-1.rst`` gives every group that was considered and why it is gated or not.
+
+The tree. The tree stage takes each gate's clock input off the clock net before the tree is built,
+moves the gate beside its macro's clock pin, and hangs it afterwards on the register tree, tapped as
+many stages above its stations' leaf as its own delay stands for, so that the gated pin lands on its
+stations' arrival (LP-1). The AXI ready inputs' hold is mended in the ECO stage on the extracted
+wires, each miss on its own branch, and never on the shared ready nets; that stage also repairs
+setup to 25 ps, so the AXI ready class keeps at least +20 ps at SS (G-6). The insertion report and
+the bank latency note show the gated branches against the ungated registers and every macro pin
+against its stations, because sign-off's clocks check leaves out macros and clock gates.
+
+Power. Sign-off's power figure of the workload (``power_mw`` at TT in ``func`` over the whole
+``test=workload`` run, with the specification's macro figures) is 128.0 mW against release 2.2's
+207.2 mW and the ceiling of 140 mW. The table gives the saving of each lever from the two
+releases' per-instance tables.
+
+.. table:: Power of the workload at TT by lever (sign-off power figures and per-instance tables, ``runs/lp-4.rst``; mW)
+
+   ====================================  ===========  ===========  ======
+   Part                                  Release 2.2  Release 3.0  Saving
+   ====================================  ===========  ===========  ======
+   strip banks, behind their gates       27.6         4.6          23.0
+   row buffers, behind their gates       52.8         5.6          47.1
+   twiddle tables, behind their gates    6.7          2.7          4.0
+   bank output stations, gated           2.6          0.3          2.4
+   stream write words, gated             0.5          0.04         0.5
+   clock tree buffers and gates          12.0         11.2         0.8
+   macros' full-load figures (locked)    68.6         68.6         0
+   everything else                       36.4         35.0         1.4
+   ``power_mw``                          207.2        128.0        79.2
+   ====================================  ===========  ===========  ======
+
+The memory models charge their full clock energy on every edge that reaches their clock pin,
+enabled or not, so the analysis gives the memory gates all of that energy on the idle edges. A real
+memory draws less on a deselected edge, so the silicon saving from the memory gates will be smaller
+than this analysis shows. Release 3.0's own figure is not affected, since its macros see only the
+edges on which they read or write; what the models overstate is release 2.2's figure, and with it the
+saving. The static drop at the new power is 1.02% on the worse rail (7.2 mV), against
+1.14% in release 2.2 and the 3% limit.
+
+What the gates hide. A gated macro sees no idle edge, so its model holds its output instead of
+returning unknown data, and a read outside the cycle after the macro's read would no longer show.
+``make lp-open-workload`` runs the whole workload test with an always-open model of
+``gpa_memgate``, so that every memory sees every edge as in release 2.2, and two planted late reads
+(a row buffer's and a table's) fail that run and pass with the real gates (``make lp-open-plants``).
+The bank latency check finds each arrival by the strip's read tag, since a held station can repeat
+a word (LP-2).
+
+The next metal-only change. A metal-only change on release 3.0 starts from its spare list. It keeps
+each touched net's existing wiring and routes only the new branch, so that the layers above the
+change are held; release 2.2 rerouted each touched net whole, and three of them took M5 and V4 with
+them (G-7). The views comparison of such a change holds the arcs of every port that it does not
+touch within 2 ps and lists every move past 0.5 ps. The reason is coupling: the new wires run beside
+nets that the change does not touch, and in release 2.2's scratch trial two pass-through inputs whose
+first buffers stood beside the change moved by 1.6 ps. Release 2.2's tolerance was chosen after that
+trial; for the next change it is this rule, stated before the change is made (G-8).

@@ -35,6 +35,9 @@ spares-5    2       sign-off    +4.9     0     +15.1 at FF      0           0   
 release-4   2       release     +4.9     0     +15.1 at FF      0           0     41,247
 eco2-2      2       sign-off    +5.0     0     +15.1 at FF      0           0     41,247
 release-5   2       release     +5.0     0     +15.1 at FF      0           0     41,247
+lp-2        2       sign-off    +18.2    0     +14.7 at FF      0           0     42,034
+lp-3        2       ECO stage   +25.8    0     +15.0 at FF      0           n/a   n/a
+lp-4        2       sign-off    +33.5    0     +14.7 at FF      0           0     41,373
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -75,3 +78,10 @@ noted in it. ``eco2-2`` is the full run of ``make signoff`` that signed off all 
 releases 2.1 and 2.2 signed off by their own targets in the same build folder after the disk filled;
 its figures are release 2.2's; ``release-5.rst`` records the release run of 2.2.
 
+
+``lp-1`` is the plan of release 3.0, the low-power respin, and holds no run; its scratch trials are
+noted in it. ``lp-2`` is the full run of ``make signoff`` on ``69f7887``, which signed off releases
+1.0 to 2.2 and failed release 3.0 (its figures are release 3.0's, with the AXI ready class as the
+worst path). ``lp-3`` holds the layouts after it and the three attempts on the AXI ready class, with
+the last attempt's flow figures. ``lp-4`` is release 3.0's sign-off by ``make signoff-3.0`` on
+``f65d508``.

@@ -137,16 +137,16 @@ Hold at FF of every station hop (LP-4)
 
 .. table:: Worst hold at FF into each read station with the chosen groups gated (trial 1, routed, ps), against release 2.2
 
-   ==================  ==========  ============
-   Station             2.2         Trial 1
-   ==================  ==========  ============
-   ``bank_addr_q``     41.3-106.4  38.9-88.1
-   SRAM edge           24.3-29.5   26.2-40.2
-   ``bank_out_q``      174.9-206.1 151.4-187.7
-   ``xbar_in_q``       17.6-19.6   22.0-26.0
-   ``xbar_out_q``      25.2-45.7   24.2-30.8
-   ``operand_q``       19.1        17.6
-   ==================  ==========  ============
+   ==================  ===========  ============
+   Station             2.2          Trial 1
+   ==================  ===========  ============
+   ``bank_addr_q``     41.3-106.4   38.9-88.1
+   SRAM edge           24.3-29.5    26.2-40.2
+   ``bank_out_q``      174.9-206.1  151.4-187.7
+   ``xbar_in_q``       17.6-19.6    22.0-26.0
+   ``xbar_out_q``      25.2-45.7    24.2-30.8
+   ``operand_q``       19.1         17.6
+   ==================  ===========  ============
 
 The gated output stations' branches landed within 16 ps of the ungated registers' mean at FF in
 trial 1's global route (from 146.1 to 177.5 ps against 162.6 ps). An early branch shortens hold

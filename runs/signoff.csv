@@ -55,6 +55,20 @@ gdynia_pa_eco2,setup_slack_ns,0.004973
 gdynia_pa_eco2,synth_cells,61671
 gdynia_pa_eco2,timed_endpoints,92432
 gdynia_pa_eco2,wire_length_um,1.13785e+06
+gdynia_pa_lp,bench_block4k_cycles,49023
+gdynia_pa_lp,cell_area_um2,13669.8
+gdynia_pa_lp,core_area_um2,69816
+gdynia_pa_lp,die_area_um2,72260.8
+gdynia_pa_lp,excepted_endpoints,35400
+gdynia_pa_lp,exceptions,14
+gdynia_pa_lp,hold_slack_ns,0.014695
+gdynia_pa_lp,max_delays_ns,0.833
+gdynia_pa_lp,period_ns,0.833
+gdynia_pa_lp,power_mw,128.021
+gdynia_pa_lp,setup_slack_ns,0.033513
+gdynia_pa_lp,synth_cells,61400
+gdynia_pa_lp,timed_endpoints,92604
+gdynia_pa_lp,wire_length_um,1.1356e+06
 gdynia_pa_spares,bench_block4k_cycles,49023
 gdynia_pa_spares,cell_area_um2,13544.2
 gdynia_pa_spares,core_area_um2,69816
