@@ -849,7 +849,31 @@ port registers stay within 11.3 ps of the mean at every corner. The table gives 
 
 Every port's arcs moved, since the layout is new: ``make lp-compare-views`` lists 10,250 arcs
 changed against release 2.2's models (``build/lp/compare/liberty.rst``), and finds the abstract and
-the four pin tables equal. Sign-off's ``slack`` and ``clocks`` checks judge the port budgets from
+the four pin tables equal. The table gives the largest move of each interface's input arcs in the
+``func`` models, where the arcs count from the clock at the block's pin; the deeper tree moves every
+capture later, so the setup arcs shrink and the hold arcs grow.
+
+.. table:: Largest moves of the input arcs, release 3.0 against release 2.2 (ps)
+
+   ==========  ======  ===================  =========  ==================  =================
+   Interface   Corner  Pin                  Arc        Release 2.2         Release 3.0
+   ==========  ======  ===================  =========  ==================  =================
+   ``axi_*``   SS      ``axi_rdata[110]``   setup      96.4                13.6
+   ``axi_*``   SS      ``axi_arready``      hold       79.2                155.5
+   ``axi_*``   FF      ``axi_arready``      hold       68.0                113.3
+   ``pt_*``    SS      ``pt_in_data[240]``  setup      107.8               -31.3
+   ``pt_*``    SS      ``pt_in_data[240]``  hold       60.9                173.7
+   ``pt_*``    FF      ``pt_in_data[167]``  hold       41.9                112.4
+   ``ahb_*``   SS      ``ahb_hwdata[5]``    setup      754.7               583.8
+   ``ahb_*``   SS      ``ahb_hsize[0]``     hold       -25.2               24.4
+   ``scan_*``  SS      ``scan_in[1]``       hold       39.2                127.1
+   ==========  ======  ===================  =========  ==================  =================
+
+The port budgets count from the mean clock arrival at the registers, not from the pin, and sign-off
+meets them with the margins above: an input's minimum delay of 0 from the neighbour is held at
+every corner. A top that times against the models must therefore allow for release 3.0's later
+capture at the AXI and pass-through inputs: the hold arcs of ``axi_*`` and ``pt_*`` grew by up to
+76 and 113 ps at SS and 45 and 71 ps at FF. Sign-off's ``slack`` and ``clocks`` checks judge the port budgets from
 the mean clock arrival, and both pass.
 
 The next change
