@@ -118,10 +118,26 @@ Other figures
   -89.5 ps (row buffer 6, early) to +17.9 ps at SS.
 - Cell area 13,669.8 um2, 93,609 standard cells placed, SLVT 19.67%.
 
+The release bars
+----------------
+
+The sign-off command's release run on the same clone and build folder (``signoff run
+signoff/gdynia_pa_lp.toml --release``, with ``runs/signoff.csv`` as the sign-off had written it, the
+same as committed) passed, lock and record included, in 2,948 s:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS gdynia_pa_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Two more DRC draws (``--only drc --seed 2`` and ``--seed 3``, 156 other windows each) passed: ``PASS  drc  3 of 3 items
+passed`` in each.
+
 What was not checked
 --------------------
 
 - ``make signoff`` did not run in one piece on ``f65d508``; releases 1.0 to 2.2 were signed off in
-  the full run of ``69f7887``, whose stage inputs for them are the same.
-- The release run (``--release``) of release 3.0 belongs to the release commit, which is not made.
+  the full run of ``69f7887``, whose stage inputs for them are the same. So the release bars above
+  ran on a candidate, and no release commit is named.
 - The power figure of survivor 18 is computed, not run.
