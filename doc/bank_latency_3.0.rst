@@ -2,11 +2,10 @@ Bank read latency, release 3.0
 ==============================
 
 Written by ``make lp-bank-latency-note`` (``make bank-latency-note`` in release 3.0's make) in the
-sign-off run of ``runs/lp-4.rst``; only this heading was renamed. The commit reads "dirty" because the
-sign-off command had written its figures into ``runs/signoff.csv`` (``--record``) before this check ran.
+full run of ``runs/lp-5.rst``; only this heading was renamed.
 
 A latency counts the cycles from a read's request register to the word in the lane's operand register
-or the stream read register. The figures below come from commit f65d508-dirty
+or the stream read register. The figures below come from commit 5e638b1
 and build folder build/lp, with the netlist build/lp/finish/gdynia_pa.v, the database build/lp/finish/11_finish.odb,
 the parasitics build/lp/finish/gdynia_pa.spef and the constraints constraints/gdynia_pa_1200_func.sdc.
 

@@ -396,5 +396,5 @@ release 2.1.
    * - G-9
      - medium
      - Release 2.2's ``make signoff`` did not run to its end, because the disk filled, and releases 2.1 and 2.2 were signed off by their own targets.
-     - ``make signoff`` checks the free space first (60 GB), fails with a message when there is too little, and writes the space that it took. The full run of ``69f7887`` ran to its end in one piece; release 3.0's misses in it were mended afterwards and signed off by ``make signoff-3.0``, so a full run on the mended commit is still owed.
-     - ``runs/lp-2.rst`` (the run and its space), ``runs/lp-4.rst``; the check seen to fail on a folder with too little space
+     - ``make signoff`` checks the free space first (60 GB), fails with a message when there is too little, and writes the space that it took. The full run of ``69f7887`` ran to its end in one piece; release 3.0's misses in it were mended afterwards and signed off by ``make signoff-3.0``. The full run of the mended commit ``5e638b1``, release 3.0's release commit, ran to its end in one piece with ``SIGNOFF PASS`` for all six releases and every own check, and wrote the space that it took. Closed.
+     - ``runs/lp-2.rst`` (the run and its space), ``runs/lp-4.rst``, ``runs/lp-5.rst`` (the full run of the release commit and its space); the check seen to fail on a folder with too little space

@@ -2,13 +2,15 @@
 Gdynia-PA releases
 ==================
 
-Gdynia-PA has five releases, and a sixth, the low-power respin 3.0, is signed off but not yet made. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
+Gdynia-PA has six releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
 1.0, as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and
 budgets. Release 2.0 is release 1.1's function closed with the core clock at 1.2 GHz (833 ps), with a
 new placement and clock tree in release 1.1's outline, pins and pin order. Release 2.1 is release 2.0
 laid out anew with a spare field and revision cells, ready for a metal-only change, and release 2.2
 is that change: the output-base lock and REVISION 0x03, wired from release 2.1's spares on its
-finished layout.
+finished layout. Release 3.0, the low-power respin, is the grade laid out anew with release 2.2's
+function, REVISION 0x04 and clock gates on its idle memories and register groups, in release 2.2's
+outline, pins and pin order.
 
 .. table:: Releases
 
@@ -83,8 +85,8 @@ DEF and keeps the pins, the pin order and the outline. The function, register ma
 and interface document are release 1.1's, so software cannot tell the grade from release 1.1 and
 needs no change.
 
-Release 3.0 (not made)
-======================
+Release 3.0
+===========
 
 Release 3.0 is the grade laid out anew with release 2.2's function and register map, ID 0x4750_4104
 (REVISION 0x04), and clock gates on its 26 macro clock pins, its bank output stations and its stream
@@ -92,11 +94,11 @@ write words, which take the workload's power to 128.0 mW. Its outline, pins and 
 release 2.2's (its ``[frozen]`` table starts from the release 2.2 DEF), and every block takes release
 2.2's cycles. It is built in ``build/lp`` from release 2.2's sources with ``lp/rtl.patch`` and the
 bench with ``lp/tb.patch`` (``runs/rtl-change-4.rst``), by the same stage scripts with the settings of
-``flow/lp_3.0.tcl`` read after release 2.1's (``runs/lp-1.rst`` to ``runs/lp-4.rst``). Its sign-off
+``flow/lp_3.0.tcl`` read after release 2.1's (``runs/lp-1.rst`` to ``runs/lp-5.rst``). Its sign-off
 configuration is ``signoff/gdynia_pa_lp.toml``, which includes the specification's locked limits of
-the respin. ``make signoff-3.0`` on ``f65d508`` printed ``SIGNOFF PASS gdynia_pa_lp: 29 passed``
-with every own check (``runs/lp-4.rst``), but ``make signoff`` has not yet run in one piece on those
-sources, so no release commit is named. It hands over the views below, with its spare list, and
+the respin. Release 3.0 is commit ``5e638b1``: ``make signoff`` ran on it in one piece on a clean
+checkout and printed ``SIGNOFF PASS gdynia_pa_lp: 29 passed`` with every own check, and ``SIGNOFF
+PASS`` for the five releases before it (``runs/lp-5.rst``). It hands over the views below, with its spare list, and
 software tells it from release 2.2 by REVISION alone.
 
 Release 2.2
@@ -191,4 +193,4 @@ None in releases 1.0 to 2.2: no check failed, and the open-items list (``signoff
 releases 1.0 and 1.1, ``tb/pending`` since the testbench was locked for release 2.0, also for
 releases 2.1, 2.2 and 3.0) is empty. Release 3.0 failed the sign-off ``rtl`` check, the clock report
 and the spare field's reach in the full run of ``69f7887`` (``runs/lp-2.rst``); each was mended and
-passes in ``runs/lp-4.rst``. The known weaknesses that no check fails are listed in the README.
+passes in ``runs/lp-4.rst`` and in the full run of its release commit (``runs/lp-5.rst``). The known weaknesses that no check fails are listed in the README.

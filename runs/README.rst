@@ -38,6 +38,7 @@ release-5   2       release     +5.0     0     +15.1 at FF      0           0   
 lp-2        2       sign-off    +18.2    0     +14.7 at FF      0           0     42,034
 lp-3        2       ECO stage   +25.8    0     +15.0 at FF      0           n/a   n/a
 lp-4        2       sign-off    +33.5    0     +14.7 at FF      0           0     41,373
+lp-5        2       sign-off    +33.5    0     +14.7 at FF      0           0     41,373
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -84,4 +85,6 @@ noted in it. ``lp-2`` is the full run of ``make signoff`` on ``69f7887``, which 
 1.0 to 2.2 and failed release 3.0 (its figures are release 3.0's, with the AXI ready class as the
 worst path). ``lp-3`` holds the layouts after it and the three attempts on the AXI ready class, with
 the last attempt's flow figures. ``lp-4`` is release 3.0's sign-off by ``make signoff-3.0`` on
-``f65d508``.
+``f65d508``. ``lp-5`` is the full run of ``make signoff`` on release 3.0's release commit ``5e638b1``,
+which signed off all six releases in one piece; its figures are release 3.0's, equal to those of
+``lp-4``.
