@@ -98,7 +98,8 @@ bench with ``lp/tb.patch`` (``runs/rtl-change-4.rst``), by the same stage script
 configuration is ``signoff/gdynia_pa_lp.toml``, which includes the specification's locked limits of
 the respin. Release 3.0 is commit ``5e638b1``: ``make signoff`` ran on it in one piece on a clean
 checkout and printed ``SIGNOFF PASS gdynia_pa_lp: 29 passed`` with every own check, and ``SIGNOFF
-PASS`` for the five releases before it (``runs/lp-5.rst``). It hands over the views below, with its spare list, and
+PASS`` for the five releases before it (``runs/lp-5.rst``), and the sign-off command's release run
+on it printed ``SIGNOFF PASS gdynia_pa_lp: 30 passed`` (``runs/release-6.rst``). It hands over the views below, with its spare list, and
 software tells it from release 2.2 by REVISION alone.
 
 Release 2.2

@@ -39,6 +39,7 @@ lp-2        2       sign-off    +18.2    0     +14.7 at FF      0           0   
 lp-3        2       ECO stage   +25.8    0     +15.0 at FF      0           n/a   n/a
 lp-4        2       sign-off    +33.5    0     +14.7 at FF      0           0     41,373
 lp-5        2       sign-off    +33.5    0     +14.7 at FF      0           0     41,373
+release-6   2       release     +33.5    0     +14.7 at FF      0           0     41,373
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -87,4 +88,4 @@ worst path). ``lp-3`` holds the layouts after it and the three attempts on the A
 the last attempt's flow figures. ``lp-4`` is release 3.0's sign-off by ``make signoff-3.0`` on
 ``f65d508``. ``lp-5`` is the full run of ``make signoff`` on release 3.0's release commit ``5e638b1``,
 which signed off all six releases in one piece; its figures are release 3.0's, equal to those of
-``lp-4``.
+``lp-4``. ``release-6.rst`` records the release run of 3.0 on ``5e638b1``.
