@@ -43,31 +43,37 @@ echo "$(3): $$result after $$((ms / 1000)).$$((ms % 1000 / 100)) s, $$(grep -c E
   "$$(grep -c -E 'ERROR.*(got [0-9a-f]*x|unknown)' $(2)) of them with unknown data, exit status $$status, log $(2)"
 endef
 
-# Whole workload test of release 3.0 with every memory on every edge
+# Whole workload test with every memory on every edge
 # A gated macro sees no idle edge, so its model holds its output instead of
 # returning unknown data, and a read outside the cycle after the macro's read
 # no longer shows. The open model gives every memory the edges that it had in
 # release 2.2.
-lp-open-workload: $(LP_SRC)/design.json
-	@$(call lp_open_list,$(LP_SRC),$(LP_OPEN_DIR)/files.f)
-	@echo "open: simulating test=workload on release 3.0's RTL with $(LP_OPEN_MODEL)"
-	@$(call lp_workload_shell,$(LP_OPEN_DIR)/files.f,$(LP_OPEN_DIR)/workload.log,open); \
+# Recipe: $(1) is the source folder, $(2) the output folder, $(3) the release.
+define lp_open_workload_recipe
+	@$(call lp_open_list,$(1),$(2)/files.f)
+	@echo "open: simulating test=workload on $(3)'s RTL with $(LP_OPEN_MODEL)"
+	@$(call lp_workload_shell,$(2)/files.f,$(2)/workload.log,open); \
 	  [ $$result = pass ] || { echo "open: FAIL"; exit 1; }; \
 	  echo "open: pass, the workload test passes with every memory clocked on every edge"
+endef
 
-# Late reads planted in copies of release 3.0's sources
+lp-open-workload: $(LP_SRC)/design.json
+	$(call lp_open_workload_recipe,$(LP_SRC),$(LP_OPEN_DIR),release 3.0)
+
+# Late reads planted in copies of a release's sources
 # Each plant must fail the open run. Its run with the real gates is only
 # reported, because a held macro output can hide the late read there.
-lp-open-plants: $(LP_SRC)/design.json
+# Recipe: $(1) is the source folder, $(2) the output folder.
+define lp_open_plants_recipe
 	@test -n "$(LP_PLANTS)" || { echo "plants: FAIL no patch in lp/plants"; exit 1; }
 	@missed=""; broken=""; \
 	for patch in $(LP_PLANTS); do \
 	  name=$$(basename $$patch .patch); \
-	  folder=$(LP_PLANT_DIR)/$$name; \
+	  folder=$(2)/$$name; \
 	  echo "plants: applying $$patch to a copy in $$folder/src"; \
-	  rm -rf $$folder && mkdir -p $$folder && cp -r $(LP_SRC) $$folder/src || exit 1; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(1) $$folder/src || exit 1; \
 	  patch --no-backup-if-mismatch -s -t -p1 -d $$folder/src -i $$(realpath $$patch) || { echo "plants: FAIL $$patch does not apply"; exit 1; }; \
-	  sed -e "s#^$(LP_SRC)/#$$folder/src/#" $(LP_SRC)/files.f > $$folder/src/files.f; \
+	  sed -e "s#^$(1)/#$$folder/src/#" $(1)/files.f > $$folder/src/files.f; \
 	  $(call lp_open_list,$$folder/src,$$folder/open.f); \
 	  echo "plants: $$name with the always-open model"; \
 	  $(call lp_workload_shell,$$folder/open.f,$$folder/open.log,plants: $$name open); \
@@ -82,25 +88,33 @@ lp-open-plants: $(LP_SRC)/design.json
 	done; \
 	if [ -n "$$missed$$broken" ]; then echo "plants: FAIL, not caught:$${missed:- none}, broken with the real gates:$${broken:- none}"; exit 1; fi; \
 	echo "plants: pass, the open run fails on every plant"
+endef
+
+lp-open-plants: $(LP_SRC)/design.json
+	$(call lp_open_plants_recipe,$(LP_SRC),$(LP_PLANT_DIR))
 
 # Bank latency benches on faults planted in the strip
-# Each fault is applied to a copy of release 3.0's sources, and both
-# latency benches must fail on it with their own fail line.
+# Each fault is applied to a copy of a release's sources, and both latency
+# benches must fail on it with their own fail line.
+# Recipe: $(1) is the source folder, $(2) the output folder, $(3) the
+# release's make variables and $(4) its RTL files. The recipe is marked as a
+# recursive make, since the call hides the make command from make's own
+# search.
 LP_LATENCY_FAULTS := $(sort $(wildcard tests/cases/strip_*.patch))
 LP_FAULT_DIR := $(LP_DIR)/faults
 
-lp-latency-faults: $(LP_SRC)/design.json
+define lp_latency_faults_recipe
 	@test -n "$(LP_LATENCY_FAULTS)" || { echo "faults: FAIL no patch tests/cases/strip_*.patch"; exit 1; }
-	@missed=""; \
+	@+missed=""; \
 	for patch in $(LP_LATENCY_FAULTS); do \
 	  name=$$(basename $$patch .patch); \
-	  folder=$(LP_FAULT_DIR)/$$name; \
+	  folder=$(2)/$$name; \
 	  echo "faults: applying $$patch to a copy in $$folder/src"; \
-	  rm -rf $$folder && mkdir -p $$folder && cp -r $(LP_SRC) $$folder/src || exit 1; \
+	  rm -rf $$folder && mkdir -p $$folder && cp -r $(1) $$folder/src || exit 1; \
 	  patch --no-backup-if-mismatch -s -t -p1 -d $$folder/src -i $$(realpath $$patch) || { echo "faults: FAIL $$patch does not apply"; exit 1; }; \
 	  for check in sim rtl; do \
 	    log=$$folder/checks/latency/$$check.log; \
-	    $(MAKE) --no-print-directory $(LP_VARS) RTL_SOURCES="$(subst $(LP_SRC)/,$$folder/src/,$(LP_RTL))" \
+	    $(MAKE) --no-print-directory $(3) RTL_SOURCES="$(subst $(1)/,$$folder/src/,$(4))" \
 	      CHECKS_DIR=$$folder/checks check-bank-latency-$$check > $$folder/$$check.txt 2>&1; \
 	    status=$$?; \
 	    grep -E "^latency: (FAIL|pass)|took|arrived|never|tag|valid" $$folder/$$check.txt | sed 's/^/  /' | head -12; \
@@ -113,5 +127,9 @@ lp-latency-faults: $(LP_SRC)/design.json
 	done; \
 	if [ -n "$$missed" ]; then echo "faults: FAIL, not caught:$$missed"; exit 1; fi; \
 	echo "faults: pass, both latency benches fail on every fault"
+endef
+
+lp-latency-faults: $(LP_SRC)/design.json
+	$(call lp_latency_faults_recipe,$(LP_SRC),$(LP_FAULT_DIR),$(LP_VARS),$(LP_RTL))
 
 endif

@@ -364,22 +364,94 @@ def block_cycles(logk, lanes, overhead):
     return passes, arithmetic, strips, extra
 
 
+# Frames held by the hazard check
+
+HAZARD_DISTANCE = 3
+
+
+def pair_words(half_span_log, pair):
+    if half_span_log >= 3:
+        shift = half_span_log - 3
+        word_a = ((pair >> shift) << (shift + 1)) | (pair & ((1 << shift) - 1))
+        return word_a, word_a + (1 << shift)
+    return 2 * pair, 2 * pair + 1
+
+
+def strip_program(logk, lanes, pass_):
+    """Frames of one strip in issue order: (slot, words read, words written, factor run or None)."""
+    k = 1 << logk
+    slots = math.ceil((STRIP_VECTORS // 2 if pass_ == "P4" else STRIP_VECTORS) / lanes)
+    steps = {"P1": ("DIT", "FACTOR"), "P2": ("DIF",), "P3": ("DIT", "FACTOR"),
+             "P4": ("DIF", "POINTWISE", "DIT", "FACTOR"), "P5": ("DIF",)}[pass_]
+    runs = 0
+    for step in steps:
+        if step in ("DIF", "DIT"):
+            for stage in range(logk):
+                half_span_log = logk - 1 - stage if step == "DIF" else stage
+                for slot in range(slots):
+                    for pair in range(k // 16):
+                        words = pair_words(half_span_log, pair)
+                        yield slot, words, words, None
+        else:
+            for slot in range(slots):
+                for word in range(k // 8):
+                    # the pointwise product's word B is the seed vector, which no frame writes
+                    yield slot, (word,), (word,), runs if step == "FACTOR" else None
+                if step == "FACTOR":
+                    runs += 1
+
+
+def strip_holds(logk, lanes, pass_):
+    """Frames held in one strip so that every read comes HAZARD_DISTANCE frames after its write."""
+    frames = list(strip_program(logk, lanes, pass_))
+    written = {}
+    time = 0
+    holds = 0
+    index = 0
+    while index < len(frames):
+        run = frames[index][3]
+        if run is None:
+            group = [frames[index]]
+        else:
+            # a factor run cannot be held once it has started, so it waits for all of its words
+            group = [frame for frame in frames[index:] if frame[3] == run]
+        start = time
+        for offset, (slot, reads, _, _) in enumerate(group):
+            for word in reads:
+                if (slot, word) in written:
+                    start = max(start, written[(slot, word)] + HAZARD_DISTANCE - offset)
+        holds += start - time
+        for offset, (slot, _, writes, _) in enumerate(group):
+            for word in writes:
+                written[(slot, word)] = start + offset
+        time = start + len(group)
+        index += len(group)
+    return holds
+
+
+def hazard_holds(logk, lanes):
+    """Frames of one block held by the hazard check; a strip never reads the half of the strip before."""
+    return sum(count * strip_holds(logk, lanes, name) for name, (count, _) in pass_cycles(logk, lanes).items())
+
+
 def print_cycles(lanes_list, overhead):
     print(f"overhead: {overhead.strip} per strip, {overhead.pass_} per pass, "
           f"{overhead.block} per block (not yet measured on the RTL)")
-    header = ["lanes", "k", "n"] + list(PASSES) + ["arith", "strips", "overhead", "total", "bound"]
+    header = ["lanes", "k", "n"] + list(PASSES) + ["arith", "holds", "strips", "overhead", "total", "bound"]
     print(" ".join(f"{h:>9}" for h in header))
     for lanes in lanes_list:
         for logk in range(6, 11):
             passes, arithmetic, strips, extra = block_cycles(logk, lanes, overhead)
+            holds = hazard_holds(logk, lanes)
             k = 1 << logk
             bound = str(BOUND_4K // lanes) if logk == 6 else "-"
             row = [lanes, k, k * k] + [passes[name][1] for name in PASSES]
-            row += [arithmetic, strips, extra, arithmetic + extra, bound]
+            row += [arithmetic, holds, strips, extra, arithmetic + 8 * holds + extra, bound]
             print(" ".join(f"{value:>9}" for value in row))
+    print("holds: frames held by the hazard check, 8 cycles each in the total")
     for lanes in lanes_list:
         _, arithmetic, strips, extra = block_cycles(6, lanes, overhead)
-        headroom = LIMIT_4K - arithmetic - extra
+        headroom = LIMIT_4K - arithmetic - 8 * hazard_holds(6, lanes) - extra
         verdict = "leaves" if headroom >= 0 else "misses by"
         print(f"lanes {lanes}: k = 64 against the {LIMIT_4K}-cycle limit {verdict} {abs(headroom)} cycles"
               + (f", at most {headroom // strips} more per strip over {strips} strips" if headroom >= 0 else ""))
@@ -634,6 +706,12 @@ def test_cycles(test):
                block_cycles(10, 4, Overhead())[1] == 8912896)
     test.check("three lockstep lanes take 37,888 cycles at k = 64",
                block_cycles(6, 3, Overhead())[1] == 37888)
+    test.check("two lanes hold no frame for a hazard at any k",
+               all(hazard_holds(logk, 2) == 0 for logk in range(6, 11)))
+    test.check("k = 64 at four lanes holds 2 frames in each P4 strip, 32 in the block",
+               strip_holds(6, 4, "P4") == 2 and hazard_holds(6, 4) == 32)
+    test.check("four lanes hold no frame from k = 128 on",
+               all(hazard_holds(logk, 4) == 0 for logk in range(7, 11)))
     overhead = Overhead(strip=10, pass_=100, block=1000)
     _, arithmetic, strips, extra = block_cycles(6, 4, overhead)
     test.check("overhead term counts 48 strips and 5 passes at k = 64",
