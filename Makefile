@@ -202,3 +202,4 @@ include flow/grade.mk
 include flow/spares.mk
 include eco/eco2.mk
 include flow/lp.mk
+include flow/lanes4.mk

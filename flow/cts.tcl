@@ -191,12 +191,68 @@ proc leaf_arrival {leaf corner} {
     expr {[tcl::mathop::+ {*}$times] / [llength $times]}
 }
 
-# Tap each gated pin where it lands on its leaf's registers
+# Map each data pin of a macro master to the clock pin of its clocked arcs
+proc related_clock_pins {master} {
+    global macro_clock_pins
+    with_output_to_variable text { report_lib_cell [get_lib_cells $master] }
+    set related {}
+    set arc {}
+    foreach line [split $text \n] {
+        if {[regexp {^ (\S+) -> (\S+)$} $line -> from to]} {
+            set arc [list $from $to]
+            continue
+        }
+        if {[llength $arc] && [lindex $arc 0] in $macro_clock_pins && [regexp {^  (setup|hold|Reg Clk to Q)$} $line]} {
+            dict set related [lindex $arc 1] [lindex $arc 0]
+        }
+        set arc {}
+    }
+    return $related
+}
+
+# Mean arrival at the registers that launch into a macro clock pin's data
+# inputs or capture from its data outputs, through logic
+proc station_arrival {iterm corner} {
+    global macro_clock_pins block
+    set inst [$iterm getInst]
+    set clock_pin [[$iterm getMTerm] getName]
+    set related [related_clock_pins [[$inst getMaster] getName]]
+    set inputs {}
+    set outputs {}
+    foreach data [$inst getITerms] {
+        set name [[$data getMTerm] getName]
+        if {$name in $macro_clock_pins || [$data getNet] eq "NULL"} continue
+        if {![dict exists $related $name] || [dict get $related $name] ne $clock_pin} continue
+        set pin [get_pins "[$inst getName]/$name"]
+        if {[$data isOutputSignal]} { lappend outputs $pin } else { lappend inputs $pin }
+    }
+    set ends {}
+    if {[llength $inputs]} { lappend ends {*}[get_fanin -to $inputs -startpoints_only -flat] }
+    if {[llength $outputs]} { lappend ends {*}[get_fanout -from $outputs -endpoints_only -flat] }
+    set stations {}
+    foreach end $ends {
+        set name [get_full_name $end]
+        set owner [$block findInst [string range $name 0 [expr {[string last / $name] - 1}]]]
+        if {$owner eq "NULL"} continue
+        set master [$owner getMaster]
+        if {![$master isSequential] || [$master isBlock] || [$owner findITerm CLK] eq "NULL"} continue
+        dict set stations "[$owner getName]/CLK" 1
+    }
+    if {![dict size $stations]} { error "clock tree: [$inst getName]/$clock_pin has no station" }
+    set times [lmap pin [dict keys $stations] { clock_arrival $pin $corner }]
+    list [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [llength $times]
+}
+
+# Tap each gated pin where it lands on its reference
 # The gate adds its own delay (about 72 ps at SS into a macro clock pin and
 # 37 ps at FF) behind the copy of the leaf buffer, so the gated pin would
 # land after its stations and eat the hold at the SRAM edge. The tap moves up
 # the tree, stage by stage, to the one whose skipped delay best matches the
 # gated pin's lateness at SS, and the copy is made of that stage's driver.
+# The lateness is measured on the leaf's registers (release 3.0) or, with
+# cts_gate_tap_reference set to stations, on the macro pin's own stations:
+# in release 3.0 the row buffers' pins landed up to 89.5 ps before their
+# stations, which stand away from the leaf that the pin was hung beside.
 if {[llength $gated]} {
     set ::clock_tree_built 1
     read_sdc $::env(FLOW_SDC)
@@ -205,7 +261,13 @@ if {[llength $gated]} {
     foreach entry $gated {
         lassign $entry iterm hung leaf driver index
         set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        set late [expr {[clock_arrival $pin slow] - [leaf_arrival $leaf slow]}]
+        if {$cts_gate_tap_reference eq "stations"} {
+            lassign [station_arrival $iterm slow] reference count
+            puts [format "clock tree: %s measured on %d stations" $pin $count]
+        } else {
+            set reference [leaf_arrival $leaf slow]
+        }
+        set late [expr {[clock_arrival $pin slow] - $reference}]
         set first [clock_arrival "[$driver getName]/A" slow]
         set best $driver
         set best_error [expr {abs($late)}]
@@ -236,8 +298,9 @@ if {[llength $gated]} {
             lassign [$best getLocation] x y
             $hung connect [add_clock_buffer [$best getMaster] [[$best findITerm A] getNet] clkbuf_macro_$index $x $y]
         }
-        puts [format "clock tree: %s through %s, %.1f ps late at SS on its leaf's registers, tapped %d stages up (%.1f ps left)" \
-            $pin [[$hung getInst] getName] $late $best_stages [expr {$late < 0 ? -$best_error : $best_error}]]
+        puts [format "clock tree: %s through %s, %.1f ps late at SS on its %s, tapped %d stages up (%.1f ps left)" \
+            $pin [[$hung getInst] getName] $late [expr {$cts_gate_tap_reference eq "stations" ? "stations" : "leaf's registers"}] \
+            $best_stages [expr {$late < 0 ? -$best_error : $best_error}]]
     }
 }
 global_connect

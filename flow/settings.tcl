@@ -116,6 +116,7 @@ set cts_cluster_diameter 30
 set macro_clock_pins {clk rclk wclk}
 set cts_far_pin 30
 set cts_gate_masters {ICG*}
+set cts_gate_tap_reference leaf
 
 # Repair after the tree
 set setup_repair_margin 10

@@ -230,12 +230,14 @@ proc make_spare_field {} {
 # Place each revision pair beside the load of its bit
 # The pair's cells stand side by side in one row, fixed, so that a later
 # change of the bit moves a connection inside the pair and no cell.
-proc revision_row {y} {
+# Rows are cut around the macros, so the row is taken at the load's x as well
+# as its y; the first row at a y can end short of the load.
+proc revision_row {x y} {
     foreach row [[ord::get_db_block] getRows] {
         set box [$row getBBox]
-        if {$y >= [$box yMin] && $y < [$box yMax]} { return $row }
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x < [$box xMax]} { return $row }
     }
-    error "revision cells: no row at y $y"
+    error "revision cells: no row at $x $y"
 }
 
 proc revision_free {x0 x1 y0 y1 fixed} {
@@ -279,7 +281,7 @@ proc place_revision_pairs {} {
 
         # Put the pair on the row's sites at the load, clear of fixed cells
         lassign [$load getLocation] x y
-        set row [revision_row $y]
+        set row [revision_row $x $y]
         set row_box [$row getBBox]
         set site_width [[$row getSite] getWidth]
         set width 0

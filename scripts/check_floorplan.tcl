@@ -61,6 +61,25 @@ result utilization [expr {abs($start - $utilization) <= 0.01 && $utilization == 
     [format "%.1f%% at the start, settings %.0f%%, %.0f um2 of cells against %.0f from synthesis" \
         [expr {100 * $start}] [expr {100 * $utilization}] $cell_area $synth_area]
 
+# Report the netlist's own starting utilization in a frozen outline
+# A configuration that keeps an earlier release's outline sizes it from that
+# release's cell area; its own synthesis fills the outline to another figure.
+if {[info exists ::env(FLOORPLAN_CELL_AREA)] && $::env(FLOORPLAN_CELL_AREA) ne ""} {
+    set own_area ""
+    if {[file readable $::env(CHECK_SYNTH_AREA)]} {
+        set report [open $::env(CHECK_SYNTH_AREA)]
+        set text [read $report]
+        close $report
+        if {[regexp {area\s+([0-9.]+)} $text -> total]} { set own_area [expr {$total - $macro_area}] }
+    }
+    if {$own_area eq ""} {
+        result own_utilization 0 "no synthesis area in $::env(CHECK_SYNTH_AREA)"
+    } else {
+        result own_utilization 1 [format "%.1f%% at the start from this netlist's %.0f um2 of cells and %.0f um2 of macros, against %.1f%% from the frozen outline's %.0f um2" \
+            [expr {100 * ($macro_area + $own_area) / ($die_width * $die_height)}] $own_area $macro_area [expr {100 * $start}] $cell_area]
+    }
+}
+
 # Find the macros
 set banks {}
 set tables {}
