@@ -28,11 +28,6 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Keep unit borders for the report by unit only, before any query links the design
-if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
-    set_keep_hierarchy $::env(SYNTH_KEEP)
-}
-
 # Keep cells that are instantiated by name, such as the revision cells
 if {[info exists ::env(SYNTH_DONT_TOUCH)] && $::env(SYNTH_DONT_TOUCH) ne ""} {
     set kept [get_cells $::env(SYNTH_DONT_TOUCH)]
@@ -41,6 +36,11 @@ if {[info exists ::env(SYNTH_DONT_TOUCH)] && $::env(SYNTH_DONT_TOUCH) ne ""} {
     }
     puts "synthesis: keeping [llength $kept] cells of $::env(SYNTH_DONT_TOUCH)"
     set_dont_touch $kept
+}
+
+# Keep unit borders for the report by unit only
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy $::env(SYNTH_KEEP)
 }
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
