@@ -137,33 +137,109 @@ layout-picture: $(FINAL_ODB)
 	@ls -l $(LAYOUT_PNG)
 
 # Full sign-off from a clean checkout
-# Release 1.0, release 1.1 (the change on 1.0's finished layout), release 2.0
-# (the 1.2 GHz grade, whose frozen check reads 1.1's layout and whose views
-# are compared with 1.1's), release 2.1 (the grade with the spare field,
-# checked against 2.0 in the same way), release 2.2 (the metal-only change
-# on 2.1's finished layout) and release 3.0 (the low-power respin, checked
-# against 2.2). For each, every stage is rebuilt on a content change, then
-# the sign-off command runs in full and the project's own checks after it.
-# The 1.0 and 1.1 layouts and views are built first. Then two lines run side
-# by side, each at THREADS threads, so that no more than two sign-off runs
-# share the memory: releases 1.0, 3.0 and 1.1 (on CPUS, logged in
-# signoff_releases.log), and releases 2.0, 2.1 and 2.2 (on
-# SIGNOFF_GRADE_CPUS, logged in signoff_grade.log). The first line builds
-# release 3.0's layout and views before it signs off 1.0; the second builds
-# the layouts and views of 2.0, 2.1 and 2.2 before its sign-offs and reports
-# them in eco2.built, which release 3.0's sign-off waits for, since its
-# frozen check reads 2.2's DEF. Each records its status, so that all of them
-# run, and the target fails if any of them failed.
+# Every level is rebuilt where its content changed and then signed off:
+# release 1.0, 1.1 (the change on 1.0's finished layout), 2.0 (the 1.2 GHz
+# grade), 2.1 (the grade with the spare field), 2.2 (the metal-only change on
+# 2.1's finished layout), 3.0 (the low-power respin) and 4.0 (the four-lane
+# derivative). The frozen check and the views of each release from 2.0 on
+# read the layout of the release before it, so its sign-off waits for that
+# layout and not for that sign-off.
+#
+# The work runs on two lines, each a chain of jobs on its own CPU set, so
+# that make -j 2 runs no more than two at a time and no more than two
+# sign-offs share the memory. The first line builds 4.0 and signs off 4.0,
+# 2.1, 1.1 and 1.0; the second builds the other six layouts and signs off
+# 3.0, 2.2 and 2.0. The longest sign-off starts first, and the two lines
+# carry about the same work in the measured stage times.
+#
+# Each job writes its exit status and its start and end to SIGNOFF_RUN_DIR
+# and exits 0, so that a failure stops only the jobs that read its layout;
+# the target fails at the end if any status is not 0.
+#
 # The run needs about SIGNOFF_SPACE_GB of free space in the build folder
-# (release 2.2's full run filled 45 GB before the disk ran out), so it
-# checks that first and writes what it took at the end.
-SIGNOFF_GRADE_CPUS ?= 8-14
+# (six levels took 40.5 GB, and release 2.2's full run filled 45 GB before
+# the disk ran out), so it checks that first and writes what it took at the
+# end.
 SIGNOFF_SPACE_GB ?= 60
-# Flags of the sign-off command for each side; two runs with --record at once
-# would both rewrite runs/signoff.csv, so give --record to one side only
-SIGNOFF_RELEASES_FLAGS ?= $(SIGNOFF_FLAGS)
-SIGNOFF_GRADE_FLAGS ?= $(SIGNOFF_FLAGS)
-ECO2_BUILT := $(BUILD)/eco2.built
+SIGNOFF_RUN_DIR := $(BUILD)/signoff_run
+SIGNOFF_TIMES := $(SIGNOFF_RUN_DIR)/times.log
+
+# CPU sets and sign-off flags of the two lines; two runs with --record at
+# once would both rewrite runs/signoff.csv, so give --record to one line only
+SIGNOFF_FIRST_CPUS ?= 0-7
+SIGNOFF_SECOND_CPUS ?= 8-14
+SIGNOFF_FIRST_FLAGS ?= $(SIGNOFF_FLAGS)
+SIGNOFF_SECOND_FLAGS ?= $(SIGNOFF_FLAGS)
+
+# Jobs of each line, in their order
+SIGNOFF_FIRST_ORDER := layout-4.0 signoff-4.0 signoff-2.1 signoff-1.1 signoff-1.0
+SIGNOFF_SECOND_ORDER := layout-3.0 layout-1.0 layout-1.1 layout-2.0 layout-2.1 layout-2.2 signoff-3.0 signoff-2.2 signoff-2.0
+SIGNOFF_STATUSES := $(patsubst %,$(SIGNOFF_RUN_DIR)/%.status,$(SIGNOFF_FIRST_ORDER) $(SIGNOFF_SECOND_ORDER))
+
+# Goals of the layout jobs; a sign-off job makes the target of its name
+SIGNOFF_GOALS_layout-1.0 := views
+SIGNOFF_GOALS_layout-1.1 := eco1-views
+SIGNOFF_GOALS_layout-2.0 := grade-views
+SIGNOFF_GOALS_layout-2.1 := spares-views
+SIGNOFF_GOALS_layout-2.2 := eco2-views
+SIGNOFF_GOALS_layout-3.0 := lp-views
+SIGNOFF_GOALS_layout-4.0 := lanes4-views
+
+# Each job waits for the one before it on its line
+signoff_line = $(if $(word 2,$(1)),$(eval $(SIGNOFF_RUN_DIR)/$(word 2,$(1)).status: | $(SIGNOFF_RUN_DIR)/$(firstword $(1)).status)$(call signoff_line,$(wordlist 2,$(words $(1)),$(1))))
+$(call signoff_line,$(SIGNOFF_FIRST_ORDER))
+$(call signoff_line,$(SIGNOFF_SECOND_ORDER))
+
+# signoff_needs(job, jobs whose layouts it reads)
+signoff_needs = $(eval $(SIGNOFF_RUN_DIR)/$(1).status: $(patsubst %,$(SIGNOFF_RUN_DIR)/%.status,$(2)))
+$(call signoff_needs,layout-1.1,layout-1.0)
+$(call signoff_needs,layout-2.2,layout-2.1)
+$(call signoff_needs,signoff-1.0,layout-1.0)
+$(call signoff_needs,signoff-1.1,layout-1.1)
+$(call signoff_needs,signoff-2.0,layout-2.0 layout-1.1)
+$(call signoff_needs,signoff-2.1,layout-2.1 layout-2.0)
+$(call signoff_needs,signoff-2.2,layout-2.2 layout-2.1)
+$(call signoff_needs,signoff-3.0,layout-3.0 layout-2.2)
+$(call signoff_needs,signoff-4.0,layout-4.0 layout-3.0)
+
+signoff_line_of = $(if $(filter $(1),$(SIGNOFF_FIRST_ORDER)),FIRST,SECOND)
+signoff_cpus = $(SIGNOFF_$(call signoff_line_of,$(1))_CPUS)
+
+# The make of a job runs one recipe at a time, so that a job slot left free
+# by the other line never puts two tools on one CPU set.
+ifneq ($(SIGNOFF_LINE),)
+.NOTPARALLEL:
+endif
+
+# Run one job on its line's CPUs
+# MAKE is named through SIGNOFF_MAKE, so that make -n signoff lists each job
+# instead of running the level's make. Layouts keep THREADS on either line,
+# since a layout can change with its thread count; the sign-off command takes
+# as many jobs as its line has CPUs.
+SIGNOFF_MAKE = $(MAKE) --no-print-directory
+$(SIGNOFF_STATUSES): $(SIGNOFF_RUN_DIR)/%.status:
+	@$(if $^,failed=$$(for status in $^; do [ "$$(cat $$status)" = 0 ] || basename $$status .status; done | paste -sd ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: $* not run: $$failed failed"; echo "not run" > $@; exit 0; fi;) \
+	echo "$$(date -u '+%s %FT%TZ') start $* $(call signoff_cpus,$*)" >> $(SIGNOFF_TIMES); \
+	echo "signoff: $* started on CPUs $(call signoff_cpus,$*), logged in $(SIGNOFF_RUN_DIR)/$*.log"; \
+	$(SIGNOFF_MAKE) $(or $(SIGNOFF_GOALS_$*),$*) SIGNOFF_LINE=$(call signoff_line_of,$*) CPUS=$(call signoff_cpus,$*) \
+	  $(if $(SIGNOFF_GOALS_$*),,SIGNOFF_JOBS=$$(taskset -c $(call signoff_cpus,$*) nproc) SIGNOFF_FLAGS="$(SIGNOFF_$(call signoff_line_of,$*)_FLAGS)") \
+	  > $(SIGNOFF_RUN_DIR)/$*.log 2>&1; \
+	status=$$?; echo $$status > $@; \
+	echo "$$(date -u '+%s %FT%TZ') end $* $$status" >> $(SIGNOFF_TIMES); \
+	if [ $$status = 0 ]; then echo "signoff: $* passed"; else tail -20 $(SIGNOFF_RUN_DIR)/$*.log; echo "signoff: $* failed"; fi
+
+.PHONY: signoff-jobs
+signoff-jobs: $(SIGNOFF_STATUSES)
+
+SIGNOFF_LOGS := $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log $(BUILD)/spares/signoff_full.log \
+  $(BUILD)/eco2/signoff_full.log $(BUILD)/lp/signoff_full.log $(BUILD)/lanes4/signoff_full.log
+
+# Check the space, run the jobs, and report each job's times, the space
+# taken and the time that the host withheld from the CPUs (steal)
+# Pinning does not keep the two lines apart on this machine: in the full run
+# of 5e638b1 both lost a fifth to a quarter of their CPU time to the host,
+# which no log of the run showed.
 signoff:
 	@mkdir -p $(BUILD)
 	@free=$$(df -P -BG $(BUILD)/ | awk 'NR == 2 { sub("G", "", $$4); print $$4 }'); \
@@ -171,30 +247,22 @@ signoff:
 	  echo "signoff: FAIL $${free:-no} GB free in $(BUILD), and the run needs $(SIGNOFF_SPACE_GB) GB"; exit 1; \
 	fi; \
 	echo "signoff: $$free GB free in $(BUILD), the run needs $(SIGNOFF_SPACE_GB) GB"
-	@rm -f $(BUILD)/signoff.failed $(ECO2_BUILT)
-	@used=$$(du -s -BM $(BUILD)/ | cut -f1); echo "$$used" > $(BUILD)/signoff_space.start
-	@$(MAKE) --no-print-directory eco1-gds eco1-views || { echo "signoff: the 1.0 and 1.1 layouts failed"; exit 1; }
-	@{ $(MAKE) --no-print-directory lp-views || echo "signoff: release 3.0's layout failed"; \
-	   $(MAKE) --no-print-directory signoff-1.0 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-1.0 failed"; echo signoff-1.0 >> $(BUILD)/signoff.failed; }; \
-	   until [ -f $(ECO2_BUILT) ]; do sleep 30; done; \
-	   if [ "$$(cat $(ECO2_BUILT))" = built ]; then \
-	     $(MAKE) --no-print-directory signoff-3.0 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-3.0 failed"; echo signoff-3.0 >> $(BUILD)/signoff.failed; }; \
-	   else \
-	     echo "signoff: release 2.2's layout failed, so release 3.0 was not signed off"; echo signoff-3.0 >> $(BUILD)/signoff.failed; \
-	   fi; \
-	   $(MAKE) --no-print-directory signoff-1.1 SIGNOFF_FLAGS="$(SIGNOFF_RELEASES_FLAGS)" || { echo "signoff: signoff-1.1 failed"; echo signoff-1.1 >> $(BUILD)/signoff.failed; }; \
-	 } > $(BUILD)/signoff_releases.log 2>&1 & \
-	{ if $(MAKE) --no-print-directory grade-views CPUS=$(SIGNOFF_GRADE_CPUS) && $(MAKE) --no-print-directory spares-views CPUS=$(SIGNOFF_GRADE_CPUS) \
-	    && $(MAKE) --no-print-directory eco2-views CPUS=$(SIGNOFF_GRADE_CPUS); then \
-	    echo built > $(ECO2_BUILT); else echo failed > $(ECO2_BUILT); fi; \
-	  for target in signoff-2.0 signoff-2.1 signoff-2.2; do \
-	    $(MAKE) --no-print-directory $$target CPUS=$(SIGNOFF_GRADE_CPUS) SIGNOFF_FLAGS="$(SIGNOFF_GRADE_FLAGS)" || { echo "signoff: $$target failed"; echo $$target >> $(BUILD)/signoff.failed; }; \
-	  done; \
-	} > $(BUILD)/signoff_grade.log 2>&1; \
-	wait; \
-	grep -h "^SIGNOFF" $(BUILD)/signoff_full.log $(BUILD)/eco1/signoff_full.log $(BUILD)/g1200/signoff_full.log $(BUILD)/spares/signoff_full.log $(BUILD)/eco2/signoff_full.log $(BUILD)/lp/signoff_full.log; \
-	echo "signoff: the run took $$(( $$(du -s -BM $(BUILD)/ | cut -f1 | tr -d M) - $$(cat $(BUILD)/signoff_space.start | tr -d M) )) MB in $(BUILD), $$(df -P -BG $(BUILD)/ | awk 'NR == 2 { print $$4 }') left"; \
-	if [ -f $(BUILD)/signoff.failed ]; then echo "signoff: failed: $$(cat $(BUILD)/signoff.failed | tr '\n' ' ')"; exit 1; fi
+	@rm -rf $(SIGNOFF_RUN_DIR) && mkdir -p $(SIGNOFF_RUN_DIR)
+	@du -s -BM $(BUILD)/ | cut -f1 | tr -d M > $(SIGNOFF_RUN_DIR)/space.start
+	@awk '/^cpu / { print $$2 + $$3 + $$4, $$9 }' /proc/stat > $(SIGNOFF_RUN_DIR)/cpu.start
+	@echo "$$(date -u '+%s %FT%TZ') start all $(SIGNOFF_FIRST_CPUS),$(SIGNOFF_SECOND_CPUS)" >> $(SIGNOFF_TIMES)
+	@$(MAKE) -j 2 --no-print-directory signoff-jobs || echo "signoff: the schedule stopped"
+	@echo "$$(date -u '+%s %FT%TZ') end all 0" >> $(SIGNOFF_TIMES)
+	@grep -h -s "^SIGNOFF" $(SIGNOFF_LOGS) || true
+	@awk '$$3 == "start" { start[$$4] = $$1; began[$$4] = substr($$2, 12, 8); cpus[$$4] = $$5 } \
+	  $$3 == "end" { printf "signoff: %-12s on CPUs %-5s %s to %s, %5.0f min, exit %s\n", $$4, cpus[$$4], began[$$4], substr($$2, 12, 8), ($$1 - start[$$4]) / 60, $$5 }' \
+	  $(SIGNOFF_TIMES)
+	@echo "signoff: the run took $$(( $$(du -s -BM $(BUILD)/ | cut -f1 | tr -d M) - $$(cat $(SIGNOFF_RUN_DIR)/space.start) )) MB in $(BUILD), $$(df -P -BG $(BUILD)/ | awk 'NR == 2 { print $$4 }') left"
+	@awk -v hz=$$(getconf CLK_TCK) 'NR == FNR { busy = $$1; steal = $$2; next } /^cpu / { busy = $$2 + $$3 + $$4 - busy; steal = $$9 - steal; \
+	  if (busy + steal > 0) printf "signoff: the CPUs worked %.1f h and waited %.1f h for the host (steal, %.0f%%)\n", busy / hz / 3600, steal / hz / 3600, 100 * steal / (busy + steal) }' \
+	  $(SIGNOFF_RUN_DIR)/cpu.start /proc/stat
+	@failed=$$(for status in $(SIGNOFF_STATUSES); do [ "$$(cat $$status 2>/dev/null)" = 0 ] || basename $$status .status; done | paste -sd ' '); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi
 
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
