@@ -62,12 +62,14 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.md5
 synth: $(SYNTH_NETLIST)
 
 # Cells by unit, from a second build that keeps the unit borders
+# Cells kept by name are not kept here, since their names change with the
+# borders, so the revision cells of release 2.1 on may be folded.
 UNITS := gpa_strip gpa_stream gpa_twiddle gpa_lane gpa_seq gpa_regs gpa_link gpa_passthru gpa_reset_sync
 LANES ?= 4
 UNIT_DIR := $(BUILD)/synth_units_lanes$(LANES)
 cells-by-unit: $(SYNTH_DIR)/inputs.md5
 	mkdir -p $(UNIT_DIR)
-	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(UNIT_DIR)/$(TOP).v SYNTH_REPORTS=$(UNIT_DIR)/reports SYNTH_STAGES=$(UNIT_DIR)/stages \
+	SYNTH_PARAMETERS="LANES=$(LANES)" SYNTH_DONT_TOUCH= SYNTH_TOP=$(TOP) SYNTH_NETLIST=$(UNIT_DIR)/$(TOP).v SYNTH_REPORTS=$(UNIT_DIR)/reports SYNTH_STAGES=$(UNIT_DIR)/stages \
 	SYNTH_THREADS=$(THREADS) SYNTH_SDC=$(FUNC_SDC) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_KEEP="$(UNITS)" \
 	SYNTH_LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" SYNTH_DONT_USE="$(DONT_USE)" \
 	$(RUN) $(SYNTH) > $(UNIT_DIR)/synth.log 2>&1 || { tail -30 $(UNIT_DIR)/synth.log; exit 1; }

@@ -53,6 +53,23 @@ lanes4-sim: $(LANES4_SRC)/design.json
 lanes4-function: $(LANES4_SRC)/design.json
 	signoff run $(LANES4_CONFIG) -D build=$(BUILD) --only lock,design,bench -j $(THREADS) --out $(LANES4_DIR)/signoff/function
 
+# Views of release 4.0 against release 3.0's, with the arcs of every port group
+.PHONY: lanes4-compare-views signoff-4.0
+lanes4-compare-views:
+	$(MAKE) --no-print-directory compare-views COMPARE_OLD=$(LP_DIR)/views COMPARE_NEW=$(LANES4_DIR)/views \
+	  COMPARE_DEF=$(LANES4_DIR)/finish/$(TOP).def COMPARE_DIR=$(LANES4_DIR)/compare COMPARE_LABELS="3.0 4.0" \
+	  COMPARE_PORTS="axi_* pt_* ahb_* irq scan_*"
+
+# Sign-off of release 4.0 once release 3.0 is built: the sign-off command, the
+# own checks with the field's and the revision's, and the views against
+# release 3.0's, whose DEF the frozen check also reads
+signoff-4.0: $(LANES4_SRC)/design.json
+	@test -f $(LP_DIR)/finish/$(TOP).def || { echo "signoff: release 3.0 is not built ($(LP_DIR)/finish/$(TOP).def)"; exit 1; }
+	@failed=0; \
+	$(MAKE) --no-print-directory $(LANES4_VARS) signoff-layout || { echo "signoff: release 4.0's sign-off failed"; failed=1; }; \
+	$(MAKE) --no-print-directory lanes4-compare-views || { echo "signoff: lanes4-compare-views failed"; failed=1; }; \
+	exit $$failed
+
 # Any stage or check of release 4.0: make lanes4-TARGET runs TARGET in its make
 lanes4-%: $(LANES4_SRC)/design.json FORCE
 	$(MAKE) --no-print-directory $(LANES4_VARS) $*
