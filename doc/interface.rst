@@ -2,13 +2,16 @@
 Gdynia-PA interface
 ==========================
 
-This document gives what is seen at the ports and registers of ``gdynia_pa`` in release 3.0 (ID
-revision 0x04), which is release 2.2 (revision 0x03) with the same ports, registers and cycles.
+This document gives what is seen at the ports and registers of ``gdynia_pa`` in release 4.0 (ID
+revision 0x05), which is release 3.0 (revision 0x04) with four butterfly lanes in place of two: the
+same ports, pins, registers and function, in fewer cycles per block (`Cycles per block`_). Release 3.0
+is release 2.2 (revision 0x03) with the same ports, registers and cycles.
 Releases 1.1, 2.0 and 2.1 (revision 0x02) are release 2.2 without LOCK, and release
 1.0 also lacks the ERROR interrupt: see `Releases without LOCK`_ and `Difference from release 1.0`_.
-The ports, pins, budgets and AXI traffic are the same in every release; releases 2.0 to 3.0 run
+The ports, pins, budgets and AXI traffic are the same in every release; releases 2.0 to 4.0 run
 ``clk`` at 833 ps. The top module has one
-parameter, LANES, which is 2 and changes only the block's speed and size. Budgets are the external
+parameter, LANES, which is 4 in release 4.0 and 2 before it, and changes only the block's speed and size.
+Budgets are the external
 input or output delay, from the specification's limits. Every ``axi_*`` and ``pt_*`` port is timed on
 ``clk``, and every ``ahb_*`` port and ``irq`` on ``hclk``.
 
@@ -134,7 +137,7 @@ writes. Reads never have side effects.
    ======  ============  ======  ==============  ======================================================
    Offset  Name          Access  Reset           Fields
    ======  ============  ======  ==============  ======================================================
-   0x000   ID            RO      0x4750_4104     identification, see `ID fields`_
+   0x000   ID            RO      0x4750_4105     identification, see `ID fields`_
    0x004   CTRL          WO      0               bit 0 START: 1 starts a block; reads 0
    0x008   STATUS        RO      see below       bit 0 BUSY, bit 1 DONE, bit 2 CORE_RESET,
                                                  bit 3 ABORTED, bit 4 AXI_ERROR
@@ -166,6 +169,29 @@ write to ``irq``. ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all
 stands after each ``hclk`` edge, so it follows a write to either register at the edge that stores the
 write.
 
+Cycles per block
+----------------
+
+A block's CYCLES depends on its size and the release's lane count alone, not on the key, the seed,
+r or the bases, as long as the AXI port answers without back-pressure. The figures below were
+measured with the testbench's memory, which answers every read in 40 cycles.
+
+.. table::
+
+   ====  =========  ===========================  ===========================
+   k     n          CYCLES, LANES = 2            CYCLES, LANES = 4
+                    (releases 1.0 to 3.0)        (release 4.0)
+   ====  =========  ===========================  ===========================
+   64    4,096      48,099 to 48,109             24,418 to 24,425
+   128   16,384     207,904                      104,733
+   256   65,536     922,194 (first after reset)  463,438 (first after reset)
+   ====  =========  ===========================  ===========================
+
+A block started at once after the core leaves reset takes about 930 cycles more, while the twiddle
+tables fill (25,333 cycles at k = 64 with four lanes). Larger blocks were not run: k = 1024 takes about
+17.84 million cycles with two lanes and about 8.92 million with four (estimates from the reference
+model and the measured overheads).
+
 LOCK keeps a block's output away from an address that software set before it locked. Write the
 output base, then 1 to LOCK: from then on OUT_LO and OUT_HI keep their values until the next fabric
 reset, and every later block writes its output there. The other bases stay writable.
@@ -181,9 +207,9 @@ ID fields
    31:16  DESIGN       0x4750     the design's code, "GP" in ASCII
    15:8   MAJOR        0x41       the register map's major version, "A" in ASCII; a change
                                   here means a driver for an earlier map may not work
-   7:0    REVISION     0x04       the release: 0x01 is release 1.0, 0x02 is releases 1.1,
-                                  2.0 and 2.1, 0x03 is release 2.2, 0x04 is release 3.0; set
-                                  in metal from release 2.1
+   7:0    REVISION     0x05       the release: 0x01 is release 1.0, 0x02 is releases 1.1,
+                                  2.0 and 2.1, 0x03 is release 2.2, 0x04 is release 3.0, 0x05
+                                  is release 4.0; set in metal from release 2.1
    =====  ===========  =========  ===========================================================
 
 DESIGN and MAJOR are constants of the RTL. From release 2.1, each REVISION bit is driven by one

@@ -319,8 +319,20 @@ holds the next frame while a word that it reads was written by either of them, i
 vector slot. A frame that starts a factor run also checks the words of the next
 frames of the run, because a run cannot be held once it has started. At LANES = 2 the slots keep
 dependent frames at least five frames apart, so no hazard hold occurs. None was seen in testbench runs
-test=workload, test=k128 and test=k256. At LANES = 4 a P4 strip at k = 64 has one slot, and the
-hold would act there.
+test=workload, test=k128 and test=k256.
+
+At LANES = 4 P4 has one slot at every size, so each stage of a vector follows the one before it
+directly. At k = 64 a stage is four frames, and two frames of every P4 strip are held for one frame
+each. The first frame of DIF stage 1 reads word 2, which the third frame of DIF stage 0 writes, and
+the first frame of DIT stage 5 reads word 4, which the third frame of DIT stage 4 writes. A block
+therefore holds 32 frames (256 cycles), all in P4. The reference model gives the same count
+(``python3 model/gpa_model.py cycles --lanes 4``, column holds), and the hold monitor
+(``tests/gpa_hold_monitor.sv``, ``make lanes4-holds``) counted 32 in each of the four blocks of
+testbench run test=workload, seeds 1 and 2. From k = 128 on a stage is at least eight frames and no
+frame is held, as in runs test=k128 and test=k256. No frame that starts a factor run was held. The
+monitor also checks that no lane reads a word before the write of an earlier frame, and it fails on a
+copy of the sequencer that ignores the hazard check (1,024 early reads in test=workload, whose outputs
+then differ from the reference).
 
 Strip commands and double buffering
 -----------------------------------
@@ -375,7 +387,9 @@ scale in P1. Contexts alternate from run to run, and a context is free again k +
 run starts. The sequencer issues ``fac_run`` in phase 4 of the frame, so the first factor meets
 operand cycle 7. At k = 64 the third run of each strip of P1 and P3 finds its context still busy and
 waits 11 frames (88 cycles), and at k = 128 it waits 3 frames. These waits were seen in testbench runs
-test=workload and test=k128. From k = 256 on a context is always ready in time.
+test=workload and test=k128. From k = 256 on a context is always ready in time. At LANES = 4 a strip
+of P1 and P3 has two runs, one for each context, and no run waited in test=workload, test=k128 or
+test=k256.
 
 Stream unit and AXI
 -------------------
@@ -466,7 +480,8 @@ four multiply passes. A block then takes
 
 where O is the overhead of a pass (its first load, the drain of its last strip, its last store and
 the handshakes), F the factor-context waits, S the frames held by the hazard check, and W the wait for
-``tw_ready`` when a block is started right after a core reset. At LANES = 2, S is 0.
+``tw_ready`` when a block is started right after a core reset. At LANES = 2, S is 0. At LANES = 4,
+S is 32 at k = 64 and 0 from k = 128 on (Hazard distance).
 
 .. table:: Cycles per block at LANES = 2
 
@@ -484,6 +499,27 @@ The arithmetic column comes from the reference model (``python3 model/gpa_model.
 are read from the same runs, O as the difference that the other terms leave. The k = 256 block was
 the first after reset, so it includes W. At k = 1024 the block takes about 17.84 million cycles
 (estimate, with O of about 2,300 cycles).
+
+.. table:: Cycles per block at LANES = 4 (release 4.0)
+
+   ====  =========  ==========  ========  =========  ===  =====================  ===========================
+   k     n          Arithmetic  S         O          F    CYCLES, measured       Run
+   ====  =========  ==========  ========  =========  ===  =====================  ===========================
+   64    4,096      22,528      32 (256)  about 327  0    24,418 to 24,425       test=workload, sign-off
+                                                                                 bench and seeds 1 and 2
+   128   16,384     102,400     0         about 467  0    104,733                test=k128
+   256   65,536     458,752     0         about 746  0    463,438 (W about 955)  test=k256
+   512   262,144    2,031,616   0                                                not run
+   1024  1,048,576  8,912,896   0                                                not run
+   ====  =========  ==========  ========  =========  ===  =====================  ===========================
+
+The arithmetic and S columns come from the reference model (``python3 model/gpa_model.py cycles
+--lanes 4``, which gives 22,784 cycles for arithmetic and holds at k = 64), and the measured S and F
+from the hold monitor in the same runs (``make lanes4-holds``). The model's count and the measured
+CYCLES differ by 5 O alone. O is within a few cycles of its two-lane value, because a pass's first
+load, last drain and last store do not depend on the lane count. At k = 64 and k = 128 the first block
+after reset takes 25,333 and 105,688 cycles, and W is the difference to the later blocks (913 and
+955 cycles). The k = 256 block was the first after reset, so it includes W.
 
 The requirement bounds a 4,096-bit block at 128,000 / LANES cycles, which is 64,000 at two lanes.
 The testbench run test=workload measures the most cycles that one block took, from the START write to
@@ -504,10 +540,27 @@ The testbench run test=workload measures the most cycles that one block took, fr
    ============================================  ===============  ==========================================
 
 The first block includes about 930 cycles of twiddle table fill. The bench's figure is 9 to 11 cycles
-longer than CYCLES, because it includes the crossing of START and of done. The specification's goal
-``bench_block4k_cycles`` is the two-lane bound of 64,000 cycles, which the block meets. At two lanes the
-arithmetic alone is 45,056 cycles. Four lanes would take about 24,000 cycles (estimate, because LANES = 4
-is not built), at 84,450 cells.
+longer than CYCLES, because it includes the crossing of START and of done. For the two-lane releases
+the specification's goal ``bench_block4k_cycles`` is the two-lane bound of 64,000 cycles, which the
+block meets. At two lanes the arithmetic alone is 45,056 cycles.
+
+.. table:: Workload results at LANES = 4 (release 4.0), memory latency 40
+
+   ============================================  ===============  ==========================================
+   Figure                                        Cycles           Run
+   ============================================  ===============  ==========================================
+   first block after reset (``block4k_cycles``)  25,345           test=workload in sign-off
+                                                                  (``make lanes4-function``)
+   first block after reset (``block4k_cycles``)  25,357, 25,385   test=workload with the hold monitor,
+                                                                  seeds 1 and 2
+   every later block                             24,429 to        test=workload in sign-off and with the
+                                                 24,437           hold monitor, seeds 1 and 2
+   bound at four lanes                           32,000           requirement, 128,000 / LANES
+   specification's ``bench_block4k_cycles``      32,000           release 4.0's limit
+   ============================================  ===============  ==========================================
+
+At four lanes the bench's figure is 10 to 12 cycles longer than CYCLES. The first block meets the
+bound with 6,655 cycles to spare.
 
 Memories
 ========
@@ -714,6 +767,10 @@ outline of every later layout.
                (``gpa_memgate``), gates on the bank output         power under the specification's 140 mW
                stations and the stream write words, ``scan_mode``  ceiling (``runs/lp-1.rst``,
                down to them, REVISION 0x04 (``lp/rtl.patch``).     ``runs/rtl-change-4.rst``).
+   gdynia_pa,  Release 4.0: ``LANES`` = 4 and REVISION 0x05        The four-lane derivative: twice the key
+   gpa_regs    (``lanes4/rtl.patch``). No other line changes.      rate in release 3.0's place
+                                                                   (``runs/lanes4-1.rst``,
+                                                                   ``runs/rtl-change-5.rst``).
    ==========  ==================================================  ========================================
 
 Floorplan
