@@ -1243,3 +1243,44 @@ touch within 2 ps and lists every move past 0.5 ps. The reason is coupling: the 
 nets that the change does not touch, and in release 2.2's scratch trial two pass-through inputs whose
 first buffers stood beside the change moved by 1.6 ps. Release 2.2's tolerance was chosen after that
 trial; for the next change it is this rule, stated before the change is made (G-8).
+
+The four-lane derivative (release 4.0)
+======================================
+
+Release 4.0 is release 3.0's block with four butterfly lanes in place of two (``LANES`` = 4) and
+REVISION 0x05 (ID 0x4750_4105), for twice the key rate in release 3.0's place in the chip: the same
+1.2 GHz clock and the grade's other limits, outline, pins, pin order, register map, clock gates,
+spare field and revision cells. Its level is ``gdynia_pa_lanes4`` (``signoff/gdynia_pa_lanes4.toml``,
+which includes the specification's limits of the derivative: the grade's, with the first 4,096-bit
+block at most 32,000 cycles, the die area at most release 3.0's 72,261 um2, the workload's power at
+most 180 mW and its energy at most 15,000 nJ); its frozen check keeps the pins, pin order and
+outline of release 3.0's DEF. The RTL change is ``lanes4/rtl.patch`` on release 3.0's sources
+(``runs/rtl-change-5.rst``), and the bench is the locked bench with the patches of releases 1.1, 2.2
+and 3.0 and ``lanes4/tb.patch``, which changes only the ID. The chip's supply for this place was
+sized for releases 2.0 to 2.2 at 207.2 mW; that is the bound of the chip, and the derivative's own
+goals come from its estimate by kind (``runs/lanes4-1.rst``).
+
+Cycles. The lanes run in lockstep on four vectors of a strip, so the arithmetic halves against two
+lanes (22,528 cycles at k = 64), and with two slots in each strip the factor-context waits vanish.
+At k = 64 a P4 strip has one slot, so the hazard check holds two frames in each P4 strip, 32 frames
+(256 cycles) in a block; from k = 128 on it holds none. The first block after reset takes 25,345
+cycles in sign-off's workload run, and every later 4,096-bit block 24,418 to 24,425 (the section
+Throughput gives the four-lane tables).
+
+Floorplan. The macros keep release 3.0's arrangement, since every lane still reads every bank. Two
+settings differ, each from the trial of the four-lane netlist in release 3.0's floorplan
+(``flow/lanes4_4.0.tcl``, ``runs/lanes4-1.rst``):
+
+- the outer bank channels are 15 um wide (25 before), which moves the inner columns out to x 50.544
+  and 296.352 um and widens the central region from 188.7 to 208.6 um, about 3,700 um2 more room
+  for the lanes; the outer banks' wires still climb from M4 to M6 in the channel, on its 312 M5
+  tracks, and the spare grid's columns stay in the channels' middles (x 42.98 and 337.17 um);
+- the row buffers stand one macro grid step higher (``rowbuf_lift`` 12.96 um), which gives the band
+  where the AXI read data pins fan out to their port registers a fifth more horizontal tracks.
+
+The netlist's own starting utilization in this outline is 55.9% (27,703 um2 of macros and
+12,699 um2 of cells in 72,261 um2), against 52% for release 1.0's synthesis, which set the outline.
+
+The tree. Each memory gate is tapped as in release 3.0, but its pin's lateness is measured on its
+macro's own stations (the registers that launch into the macro's data inputs or capture from its
+outputs) and not on the registers of the leaf beside which it is hung (G-11).

@@ -40,6 +40,9 @@ lp-3        2       ECO stage   +25.8    0     +15.0 at FF      0           n/a 
 lp-4        2       sign-off    +33.5    0     +14.7 at FF      0           0     41,373
 lp-5        2       sign-off    +33.5    0     +14.7 at FF      0           0     41,373
 release-6   2       release     +33.5    0     +14.7 at FF      0           0     41,373
+lanes4-1    4       clock tree  -82.4    -388  +5.2 at FF       4 gcells    n/a   45,817 (flow)
+lanes4-1    4       clock tree  -111.2   -386  -13.2 at FF      3 gcells    n/a   46,290 (flow)
+lanes4-1    4       ECO stage   +15.4    0     +15.1 at FF      0           0     46,925 (flow)
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -89,3 +92,9 @@ the last attempt's flow figures. ``lp-4`` is release 3.0's sign-off by ``make si
 ``f65d508``. ``lp-5`` is the full run of ``make signoff`` on release 3.0's release commit ``5e638b1``,
 which signed off all six releases in one piece; its figures are release 3.0's, equal to those of
 ``lp-4``. ``release-6.rst`` records the release run of 3.0 on ``5e638b1``.
+
+``lanes4-1`` is the plan of release 4.0, the four-lane derivative. Its three rows are the trial in
+release 3.0's floorplan (stopped at global route by its overflow, timing from the tree stage, TNS
+in ns), the trial with 15 um channels alone, and the chosen floorplan (15 um channels and the row
+buffers one step higher) after its second ECO round, with the router's own violation count in the
+DRC column; the area is the flow's placed design area with the macros.
