@@ -398,3 +398,63 @@ release 2.1.
      - Release 2.2's ``make signoff`` did not run to its end, because the disk filled, and releases 2.1 and 2.2 were signed off by their own targets.
      - ``make signoff`` checks the free space first (60 GB), fails with a message when there is too little, and writes the space that it took. The full run of ``69f7887`` ran to its end in one piece; release 3.0's misses in it were mended afterwards and signed off by ``make signoff-3.0``. The full run of the mended commit ``5e638b1``, release 3.0's release commit, ran to its end in one piece with ``SIGNOFF PASS`` for all six releases and every own check, and wrote the space that it took. Closed.
      - ``runs/lp-2.rst`` (the run and its space), ``runs/lp-4.rst``, ``runs/lp-5.rst`` (the full run of the release commit and its space); the check seen to fail on a folder with too little space
+
+The four-lane derivative (release 4.0)
+======================================
+
+The plan's four-lane derivative was reviewed against the requirements, the whole plan, the
+specification's throughput, hazard and floorplan sections, the trial synthesis and first placement
+at four lanes, release 3.0's plan, sign-off and full-run records, and the floorplan script and
+settings. The first block at about 25,400 cycles, distinct banks for the four lanes on every edge,
+the bench's independence of the lane count, the SLVT share near 21% and two sign-offs in memory at
+once were found sound. G-10 to G-14 come from the review of release 3.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 7 29 29 29
+
+   * - ID
+     - Severity
+     - Finding
+     - Fix or reason
+     - Covered by
+   * - L4-1
+     - high
+     - The central region, not the core, takes the four-lane growth: about 27,600 um2 of room, 46% filled by release 3.0 and about 65% expected, with the crossbar's ends growing from 4 to 6 there; the floorplan check would report 52% from the stand-in cell area rather than the derivative's own 56%.
+     - A trial floorplan, placement and global route of the four-lane netlist in release 3.0's floorplan came first. It routed with 4 gcells of overflow outside the central region and pushed 1,845 um2 of lanes and factor generators into the outer channels, so the channels were narrowed from 25 to 15 um (3,697 um2 more central room) and the row buffers raised one grid step; the fallback outline was not needed. The floorplan check reports the netlist's own starting utilization (55.9%) beside the frozen outline's.
+     - ``runs/lanes4-1.rst`` (trial: central density, overflow by layer, congestion map, cells in the channels; the chosen floorplan with 0 overflow), the floorplan check of the full run (``runs/lanes4-2.rst``)
+   * - L4-2
+     - medium
+     - Goals of 207.2 mW and 20,673 nJ would pass a derivative that had lost most of release 3.0's gating.
+     - The goals come from the estimate by kind: ``power_mw`` at most 180 and ``workload_energy_nj`` at most 15,000. The plan record redoes the estimate from release 3.0's per-instance table (158.1 mW and 12,967 nJ at 82 us) and the layout is measured against it kind by kind.
+     - Sign-off ``goals`` and ``make lanes4-power-estimate`` on the full run's sign-off output (``runs/lanes4-2.rst``)
+   * - L4-3
+     - medium
+     - The fallback outline grown by the requirements' rule would move every pin and break the pass-through's tracks.
+     - The fallback grows the die east and north only and keeps every pin's place on the edges that stay; it was not needed, since the derivative routed in release 3.0's outline.
+     - Not exercised: the pin tables and the frozen check against release 3.0's (``runs/lanes4-2.rst``)
+   * - G-10
+     - medium
+     - Release 3.0's full run took 5 h 39 min, twice the run before it, with the cause not looked into; at that pace seven levels cannot finish in a working session.
+     - The logs show no overlap with other runs and the same work per check, with the simulations' CPU time at 0.62 to 0.88 of their wall time and 22% of the CPUs' busy time lost to the host (steal) since boot; about 1.3 to 1.6 of the factor of 2.2 is explained. ``make signoff`` now runs seven levels as make jobs on two lines under ``make -j 2``, with no polling, and prints each job's times, the space taken and the steal over the run.
+     - ``runs/lanes4-1.rst`` (cause, stage times, schedule); the full run of seven levels on ``f24f5a5`` in 4 h 30 min with 9% steal and 49.2 GB (``runs/lanes4-2.rst``)
+   * - G-11
+     - low
+     - The tree stage chose each memory gate's tap against the leaf's registers, and the row-buffer pins landed up to 89.5 ps before their stations at SS.
+     - Release 4.0 measures each gated pin against its macro's own stations (``cts_gate_tap_reference stations``); release 3.0 keeps its setting, so its layout is unchanged.
+     - The tree stage's log (each pin within 0.3 to 18.3 ps of its stations, ``runs/lanes4-1.rst``) and the insertion report of release 4.0 (``runs/lanes4-2.rst``)
+   * - G-12
+     - medium
+     - About 28% of the placed instances are hold or repair buffers, with no record by cause.
+     - ``make lp-buffers-by-cause`` and ``make lanes4-buffers-by-cause`` class them by cause: 27,718 in release 3.0, 11,399 of them on scan hops between leaves. Release 4.0 changes the macro inputs' cause (G-11) and leaves the scan hops, whose reordering after the tree is computed at about 6,000 cells and not tried.
+     - ``runs/lanes4-1.rst`` (release 3.0), ``runs/lanes4-2.rst`` (release 4.0: 39,869 of 129,091, 18,617 on scan hops, 5,225 at the macro inputs)
+   * - G-13
+     - low
+     - ``rtl/gpa_memgate.sv`` opens with a nine-line summary where the team's files open with a short title.
+     - Release 3.0's file stays as released, since it is part of release 3.0's RTL patch. The new files of release 4.0 open with a title alone.
+     - The files that release 4.0 adds
+   * - G-14
+     - low
+     - Mutant survivor 18's power is computed, not run, and no check was shown to catch it.
+     - ``make lp-duty-mutant`` runs the duty check on release 3.0's sources with and without the mutant (row buffer 6's read gate enable tied high): it passes on the sources and fails on the mutant at that pin alone, with the bench passing on both.
+     - ``make lp-duty-mutant`` (``runs/lanes4-2.rst``)

@@ -894,6 +894,120 @@ did not have:
 The memory gates, the bank output stations' gates and the stream unit's gate are on the clock trees
 and are not spares; a change must not take their enables or move them.
 
+Release 4.0, the four-lane derivative
+=====================================
+
+Release 4.0 is release 3.0's block with four butterfly lanes (LANES = 4) and REVISION 0x05, in
+release 3.0's outline, pins and pin order, with its register map, clocks, budgets, clock gates and
+spare field. A top that holds release 3.0 takes release 4.0 by all of its views: the abstract and the
+four pin tables are release 3.0's (``make lanes4-compare-views``), and the placement, clock tree,
+wiring and timing models are new. Software tells it from release 3.0 by REVISION and by the block's
+cycle count. The figures below come from release 4.0's sign-off in the full run of ``f24f5a5``
+(``runs/lanes4-2.rst``).
+
+Throughput at four lanes
+------------------------
+
+.. table:: Cycles per block at LANES = 4, memory latency 40 cycles
+
+   ==========  ========================  ===========  ========================================
+   n           Cycles                    At 833 ps    Source
+   ==========  ========================  ===========  ========================================
+   4,096       24,418 to 24,425 (25,345  20 us        testbench run test=workload (first
+               for the first after                    block in sign-off's run)
+               reset)
+   16,384      104,733                   87 us        testbench run test=k128
+   65,536      463,438 (first after      386 us       testbench run test=k256
+               reset)
+   1,048,576   about 8.92 million        7.4 ms       estimate from the cycle formula in the
+                                                      specification
+   ==========  ========================  ===========  ========================================
+
+The first 4,096-bit block after reset takes 25,345 cycles against the bound of 128,000 / LANES =
+32,000, and the workload of four blocks 82.6 us against release 3.0's 161.5 us.
+
+Power
+-----
+
+Release 4.0 draws 161.2 mW over the workload at TT (sign-off's ``power_mw``) against release 3.0's
+128.0 mW, in half the time, so the workload takes 13,305 nJ against 20,673 nJ. The chip's supply for
+this place was sized for releases 2.0 to 2.2 at 207.2 mW, which leaves 46.0 mW. The static drop at
+the new power is 1.64% on the worse rail (11.5 mV), against 1.02% in release 3.0 and the 3% limit.
+
+.. table:: Power of the workload at TT by kind (sign-off figures, mW; each kind holds its own leakage)
+
+   ======================  ===========  ===========
+   Kind                    Release 3.0  Release 4.0
+   ======================  ===========  ===========
+   macros                  81.6         89.4
+   clock network           11.2         15.4
+   sequential              23.3         36.3
+   combinational           12.0         20.1
+   of all, leakage         2.7          2.8
+   ``power_mw``            128.0        161.2
+   workload time           161.5 us     82.6 us
+   ``workload_energy_nj``  20,673       13,305
+   ======================  ===========  ===========
+
+Insertion and port timing
+-------------------------
+
+The tree reaches 21,524 ``clk`` registers; their mean insertion is 222.1 ps at SS and 150.9 ps at FF
+(release 3.0: 208.3 and 142.1 ps), and ``hclk``'s is 88.4 and 58.4 ps (90.1 and 60.1). Every macro
+clock pin lands within -13.0 to +14.5 ps of its own stations at SS (release 3.0: -89.5 to +17.9),
+and 388 hold cells stand on the nets into the macros' data inputs (release 3.0: 657). The port
+registers stay within 20.5 ps of the mean at every corner. The table gives the port figures (ps,
+after the clock pin's edge, from ``make lanes4-insertion-report``) and each input budget's margin
+at SS.
+
+.. table:: Port timing of release 4.0 against release 3.0
+
+   =====================================  ======  ===========  ===========  ========================
+   Figure                                 Corner  Release 3.0  Release 4.0  Budget and margin (4.0)
+   =====================================  ======  ===========  ===========  ========================
+   ``axi_*`` inputs, latest arrival       SS      638.7        645.5        380 ps, 265.5 ps left
+   ``axi_*`` inputs, earliest arrival     FF      116.4        116.1        0 ps
+   ``pt_in_*`` inputs, latest arrival     SS      744.0        740.9        425 ps, 315.9 ps left
+   ``pt_in_*`` inputs, earliest arrival   FF      116.8        120.3        0 ps
+   ``ahb_*`` inputs, latest arrival       SS      1349.2       1307.5       1.0 ns, 307.5 ps left
+   ``axi_*`` outputs, largest             SS      481.4        469.8        met in sign-off
+   ``pt_out_*`` outputs, largest          SS      542.6        518.9        met in sign-off
+   ``ahb_*`` outputs, largest             SS      286.8        292.4        met in sign-off
+   ``irq``, largest                       SS      266.3        227.3        met in sign-off
+   =====================================  ======  ===========  ===========  ========================
+
+``make lanes4-compare-views`` lists 10,247 arcs changed against release 3.0's models
+(``build/lanes4/compare/liberty.rst``). The table gives the largest move of each interface's input
+arcs in the ``func`` models. The hold arcs of ``axi_*`` and ``pt_*`` fell back by up to 40 and 88 ps
+at SS, against the 76 and 113 ps that they had grown in release 3.0; the cause was not traced.
+
+.. table:: Largest moves of the input arcs, release 4.0 against release 3.0 (ps)
+
+   ==========  ======  ===================  =========  ==================  =================
+   Interface   Corner  Pin                  Arc        Release 3.0         Release 4.0
+   ==========  ======  ===================  =========  ==================  =================
+   ``axi_*``   SS      ``axi_rdata[242]``   setup      13.6                76.4
+   ``axi_*``   SS      ``axi_rdata[242]``   hold       135.3               95.5
+   ``axi_*``   FF      ``axi_rdata[242]``   hold       116.8               98.8
+   ``pt_*``    SS      ``pt_in_data[19]``   setup      -30.7               94.4
+   ``pt_*``    SS      ``pt_in_data[4]``    hold       174.9               86.9
+   ``pt_*``    FF      ``pt_in_data[120]``  hold       124.4               65.7
+   ``ahb_*``   SS      ``ahb_hready``       setup      506.1               635.0
+   ``ahb_*``   SS      ``ahb_hwdata[0]``    hold       15.8                58.5
+   ``scan_*``  SS      ``scan_in[1]``       hold       127.1               41.1
+   ==========  ======  ===================  =========  ==================  =================
+
+Sign-off's ``slack`` and ``clocks`` checks judge the port budgets from the mean clock arrival, and
+both pass; the AXI ready class stands at +27.8 ps at SS (``axi_wready`` into the write beat
+registers).
+
+The next change
+---------------
+
+A metal-only change on release 4.0 starts from its spare list (``gdynia_pa_spares.csv`` in its
+views): 58 clusters, 1,105 spare cells, made to release 2.1's sizing rule, with every placed cell
+within 25.3 um of a cluster. Release 3.0's two rules for such a change hold here too.
+
 Scan
 ====
 
@@ -925,6 +1039,10 @@ Release 3.0's chains hold 2,388 flops on each of chains 0 to 5, 2,382 on chain 6
 its own spare flops among them. Chains 0 to 6 leave ``scan_out`` true and chain 7 complemented
 (``make lp-check-scan-shift``), so a pattern for release 3.0 is built from its own netlist.
 
+Release 4.0's chains hold 3,075 flops on each of chains 0 to 5, 3,072 on chain 6 and 341 on chain 7,
+its 61 spare flops among them. Chains 0 to 5 and 7 leave ``scan_out`` complemented and chain 6 true
+(``make lanes4-check-scan-shift``).
+
 .. include:: bank_latency.rst
 
 .. include:: bank_latency_2.0.rst
@@ -934,6 +1052,8 @@ its own spare flops among them. Chains 0 to 6 leave ``scan_out`` true and chain 
 .. include:: bank_latency_2.2.rst
 
 .. include:: bank_latency_3.0.rst
+
+.. include:: bank_latency_4.0.rst
 
 Hand-off views
 ==============
@@ -979,3 +1099,10 @@ timing, at SS, TT and FF in functional mode and at SS in shift (within 0.55 ps f
 views ``make grade-check-views`` reads). ``make eco1-lec-final`` proves the 1.1 netlist equal to the patched RTL,
 ``make lec-final`` the 1.0 netlist equal to the 1.0 RTL, and ``make grade-lec-final`` the 2.0 netlist
 equal to the grade's RTL (release 1.1's).
+
+``make lanes4-views`` builds release 4.0's views, with its spare list, into ``build/lanes4/views``.
+In release 4.0's sign-off in the full run of ``runs/lanes4-2.rst``, ``make lanes4-check-views`` found
+the LEF and the GDS in agreement on the outline and all 1,295 signal pins, and each model within
+0.53 ps of flat routed timing at SS, TT, FF and shift SS; the hand-off netlist was proved equal to
+release 4.0's RTL (``make lanes4-lec-final``), and ``make lanes4-compare-views`` found the abstract
+and the four pin tables equal to release 3.0's.

@@ -2,7 +2,7 @@
 Gdynia-PA releases
 ==================
 
-Gdynia-PA has six releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
+Gdynia-PA has six releases, and release 4.0 is signed off and waits for its release run. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
 1.0, as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and
 budgets. Release 2.0 is release 1.1's function closed with the core clock at 1.2 GHz (833 ps), with a
 new placement and clock tree in release 1.1's outline, pins and pin order. Release 2.1 is release 2.0
@@ -85,6 +85,24 @@ DEF and keeps the pins, the pin order and the outline. The function, register ma
 and interface document are release 1.1's, so software cannot tell the grade from release 1.1 and
 needs no change.
 
+Release 4.0
+===========
+
+Release 4.0 is release 3.0's block with four butterfly lanes in place of two, ID 0x4750_4105
+(REVISION 0x05), in release 3.0's outline, pins and pin order (its ``[frozen]`` table starts from
+the release 3.0 DEF), with release 3.0's register map, clocks, clock gates, spare field and revision
+cells. The first 4,096-bit block takes 25,345 cycles against release 3.0's 49,023, and the workload
+draws 161.2 mW and 13,305 nJ against 128.0 mW and 20,673 nJ. It is built in ``build/lanes4`` from
+release 3.0's sources with ``lanes4/rtl.patch`` and the bench with ``lanes4/tb.patch``
+(``runs/rtl-change-5.rst``), by the same stage scripts with the settings of ``flow/lanes4_4.0.tcl``
+read after release 3.0's (``runs/lanes4-1.rst``). Its sign-off configuration is
+``signoff/gdynia_pa_lanes4.toml``, which includes the specification's locked limits of the
+derivative. ``make signoff`` ran on ``f24f5a5`` in one piece on a clean checkout
+(4 h 30 min) and printed ``SIGNOFF PASS gdynia_pa_lanes4: 29 passed`` with every own check, and
+``SIGNOFF PASS`` for the six releases before it (``runs/lanes4-2.rst``). The sign-off command's release
+run on its release commit has not run yet, so release 4.0 is not made. It will hand over the views
+below, with its spare list.
+
 Release 3.0
 ===========
 
@@ -137,7 +155,8 @@ Views handed over
 ``build/eco1/views``, ``make grade-views`` the 2.0 views into ``build/g1200/views``, ``make
 spares-views`` the 2.1 views, with the spare list, into ``build/spares/views``, and ``make
 eco2-views`` the 2.2 views, with the spare list and the mask list, into ``build/eco2/views``, and
-``make lp-views`` the 3.0 views, with the spare list, into ``build/lp/views``; none is committed.
+``make lp-views`` the 3.0 views, with the spare list, into ``build/lp/views``, and ``make
+lanes4-views`` the 4.0 views, with the spare list, into ``build/lanes4/views``; none is committed.
 Each set is read back by ``make check-views`` (the grade's by ``make grade-check-views``, release
 2.1's by ``make spares-check-views``):
 the LEF against the GDS, and each of the four timing models against flat routed timing. ``make
@@ -145,8 +164,8 @@ compare-views`` shows that the 1.1 abstract and pin tables equal 1.0's and lists
 arc of ``ahb_*`` and ``irq``; ``make grade-compare-views`` compares 2.0's with 1.1's in the same way and
 lists the changed arcs of every port group, ``make spares-compare-views`` compares 2.1's with
 2.0's, and ``make eco2-compare-views`` 2.2's with 2.1's, holding the arcs of every port group but the
-AHB ports and ``irq``; ``make lp-compare-views`` compares 3.0's with 2.2's and lists the changed
-arcs of every port group. Release 2.2's hand-off netlist is proved equal to its RTL by ``make
+AHB ports and ``irq``; ``make lp-compare-views`` compares 3.0's with 2.2's and ``make
+lanes4-compare-views`` 4.0's with 3.0's, and each lists the changed arcs of every port group. Release 2.2's hand-off netlist is proved equal to its RTL by ``make
 eco2-lec-change``. The integration notes explain how to use each view.
 
 .. table:: Views of each release
@@ -164,9 +183,9 @@ eco2-lec-change``. The integration notes explain how to use each view.
    Parasitics                                        ``gdynia_pa_ss.spef``, ``gdynia_pa_tt.spef``,
                                                      ``gdynia_pa_ff.spef``
    Constraints                                       ``gdynia_pa_func.sdc``, ``gdynia_pa_shift.sdc``,
-                                                     the same in 1.0 and 1.1; those of 2.0 to 3.0 with
+                                                     the same in 1.0 and 1.1; those of 2.0 to 4.0 with
                                                      the 833 ps clock and the bounds derived from it
-   Spare list (releases 2.1, 2.2 and 3.0)            ``gdynia_pa_spares.csv``: every spare cell's
+   Spare list (releases 2.1 to 4.0)                  ``gdynia_pa_spares.csv``: every spare cell's
                                                      name, kind, cell, clock domain, cluster, place
                                                      and use (the gate that took it, or ``free``);
                                                      ``doc/spares_2.1.png`` (committed) shows the field

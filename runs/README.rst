@@ -43,6 +43,7 @@ release-6   2       release     +33.5    0     +14.7 at FF      0           0   
 lanes4-1    4       clock tree  -82.4    -388  +5.2 at FF       4 gcells    n/a   45,817 (flow)
 lanes4-1    4       clock tree  -111.2   -386  -13.2 at FF      3 gcells    n/a   46,290 (flow)
 lanes4-1    4       ECO stage   +15.4    0     +15.1 at FF      0           0     46,925 (flow)
+lanes4-2    4       sign-off    +11.8    0     +14.9 at FF      0           0     47,205 (flow)
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -97,4 +98,5 @@ which signed off all six releases in one piece; its figures are release 3.0's, e
 release 3.0's floorplan (stopped at global route by its overflow, timing from the tree stage, TNS
 in ns), the trial with 15 um channels alone, and the chosen floorplan (15 um channels and the row
 buffers one step higher) after its second ECO round, with the router's own violation count in the
-DRC column; the area is the flow's placed design area with the macros.
+DRC column; the area is the flow's placed design area with the macros. ``lanes4-2`` is the full run of ``make signoff``
+on ``f24f5a5``, which signed off all seven releases in one piece; its figures are release 4.0's.

@@ -31,7 +31,7 @@ The central region between the inner banks' halos is 188.7 x 185.8 um in release
    Figure                                    3.0 finished    Trial 1 placed  Chosen, placed
    ========================================  ==============  ==============  ==============
    Central region width (um)                 188.7           188.7           208.6
-   Room (um2)                                27,643          27,643          31,340
+   Room (um2)                                27,643          27,643          31,335
    Cells in it (um2)                         12,669          12,605          14,463
    Filled                                    45.8%           45.6%           46.2%
    Bins of 10.8 um: mean, 95th pct, highest  46, 64, 95%     45, 55, 60%     46, 55, 58%
