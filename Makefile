@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $@ changed"; fi
 endef
 
-.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade ci-spares ci-eco2 ci-lp units picture model sim FORCE
+.PHONY: all synth cells-by-unit floorplan place check-floorplan check-placed lec lec-final early early-netlist ci ci-function ci-model ci-units ci-flow ci-lec ci-eco1 ci-grade ci-spares ci-eco2 ci-lp ci-lanes4 units picture model sim FORCE
 all: synth
 
 # Synthesis
@@ -131,6 +131,10 @@ SIGNOFF_BUILD ?= $(BUILD)
 early: $(PLACED)
 	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --early $(PLACE_DIR)/6_detail_place.def
 
+# Early sign-off on the synthesized netlist, for a level that CI does not place
+early-netlist: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) -D build=$(SIGNOFF_BUILD) --early $(SYNTH_NETLIST)
+
 # Flow through placement with its checks
 
 # Layout picture from the DEF
@@ -191,7 +195,9 @@ ci-spares: grade-src spares-function spares-lec-rtl
 
 ci-eco2: eco2-function
 
-ci-lp: lp-function lp-open-workload lp-open-plants lp-latency-faults
+ci-lp: lp-function lp-open-workload
+
+ci-lanes4: lanes4-function lanes4-early-netlist lanes4-open-workload lanes4-open-plants lanes4-latency-faults lanes4-holds
 
 ci:
 	scripts/ci.sh

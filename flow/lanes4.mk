@@ -1,7 +1,4 @@
 # Release 4.0: the four-lane derivative of the grade
-# Release 3.0's sources with the derivative's patch (LANES = 4, REVISION
-# 0x05), built by the same stage scripts in a build folder of its own, with
-# release 3.0's settings and the derivative's in flow/lanes4_4.0.tcl.
 
 ifeq ($(LANES4),)
 
@@ -98,6 +95,16 @@ congestion: $(CTS_ODB)
 regions: $(REGIONS_DEF)
 	@mkdir -p $(REGIONS_DIR)
 	$(PYTHON_EXE) scripts/report_regions.py --def $(REGIONS_DEF) --lef $(REGIONS_LEFS) --png $(REGIONS_DIR)/regions.png
+
+# Layout picture of release 4.0 with its cells coloured by unit (make lanes4-lanes-picture)
+.PHONY: lanes-picture
+LANES4_PNG := doc/layout_4.0.png
+lanes-picture: $(FINAL_ODB)
+	@mkdir -p $(REGIONS_DIR)
+	$(RUN) $(PYTHON_EXE) scripts/report_regions.py --def $(FINAL_DEF) --lef $(REGIONS_LEFS) --width 1800 --png $(REGIONS_DIR)/final.png \
+	  | tee $(REGIONS_DIR)/final.txt
+	convert $(REGIONS_DIR)/final.png -resize 900x -colors 32 $(LANES4_PNG)
+	@ls -l $(LANES4_PNG)
 endif
 
 # Release 4.0's own targets, read by both makes

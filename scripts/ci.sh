@@ -12,7 +12,7 @@ missed=""
 # A step that fails while tb/pending lists it under its own key (a row
 # that starts with the step's name and no colon) is counted as open, so a
 # known miss stays visible without stopping the landing.
-for step in function model units flow lec eco1 grade spares eco2 lp; do
+for step in function model units flow lec eco1 grade spares eco2 lp lanes4; do
   echo "ci: step $step"
   start=$(date +%s)
   if make --no-print-directory "ci-$step"; then
