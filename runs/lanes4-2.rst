@@ -203,7 +203,7 @@ Repair buffers by cause (G-12)
 ------------------------------
 
 ``make lanes4-buffers-by-cause`` on release 4.0's finished database (the same DEF as the full run's,
-rebuilt in the session's own build folder), against release 3.0's count of ``runs/lanes4-1.rst``:
+rebuilt byte for byte in a second build folder), against release 3.0's count of ``runs/lanes4-1.rst``:
 
 .. table:: Repair buffers by cause, release 3.0 and release 4.0
 
