@@ -20,10 +20,10 @@ The chip carries two of these engines. One block of n bits takes the cycles belo
    ==========  ========================  ===========  ========================================
    n           Cycles                    At 943 ps    Source
    ==========  ========================  ===========  ========================================
-   4,096       about 48,110 (49,078      45 us        testbench run test=workload
-               for the first after
+   4,096       48,061 to 48,109 (49,078  45 us        testbench at r = 256 and n - 256
+               for the first after                    (first after reset: test=workload)
                reset)
-   16,384      207,904                   196 us       testbench run test=k128
+   16,384      207,863 to 207,906        196 us       testbench at r = 256 and n - 256
    65,536      922,194 (first after      870 us       testbench run test=k256
                reset)
    1,048,576   about 17.84 million       16.8 ms      estimate from the cycle formula in the
@@ -72,7 +72,8 @@ The NoC port must accept the following traffic from the block.
    reads                        single beats only (``axi_arlen`` = 0), 32-byte aligned, issued back
                                 to back. At the testbench memory's latency of 40 cycles at most 42
                                 were outstanding (testbench run test=workload). The block allows up
-                                to 256, or 384 in P4, so the NoC limits them with ``axi_arready``.
+                                to 256, 384 in P4 and k in a P5 store, so the NoC limits them with
+                                ``axi_arready``.
    writes                       INCR bursts of up to 8 beats of 32 bytes, shorter only where a 4 KB
                                 boundary splits them, with all byte strobes set
    output writes in P5          single-beat writes of one byte each, one-hot ``axi_wstrb``, the byte
@@ -913,12 +914,11 @@ Throughput at four lanes
    ==========  ========================  ===========  ========================================
    n           Cycles                    At 833 ps    Source
    ==========  ========================  ===========  ========================================
-   4,096       24,418 to 24,425 (25,345  20 us        testbench run test=workload (first
-               for the first after                    block in sign-off's run)
-               reset)
-   16,384      104,733                   87 us        testbench run test=k128
-   65,536      463,438 (first after      386 us       testbench run test=k256
-               reset)
+   4,096       24,382 to 24,429 (25,345  20 us        testbench at r = 256 and n - 256
+               for the first after                    (first after reset: sign-off's
+               reset)                                 test=workload)
+   16,384      104,694 to 104,737        87 us        testbench at r = 256 and n - 256
+   65,536      462,437 to 462,481        385 us       testbench at r = 256 and n - 256
    1,048,576   about 8.92 million        7.4 ms       estimate from the cycle formula in the
                                                       specification
    ==========  ========================  ===========  ========================================

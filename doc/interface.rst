@@ -117,8 +117,8 @@ AHB-Lite slave (north edge, 1.0 ns)
 A transfer is taken when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are 1 at an ``hclk`` edge,
 so NONSEQ and SEQ are treated alike. An IDLE or BUSY transfer gets a zero-wait OKAY and has no effect.
 The response is decided and registered at the edge that ends the address phase, so every OKAY
-transfer completes with no wait state, except the first after ``hresetn`` (see "First access after
-a reset"). An ERROR holds ``ahb_hreadyout`` low with ``ahb_hresp`` high in the first cycle of the data
+transfer completes with no wait state, except one whose address phase is at the first or second
+``hclk`` edge after ``hresetn`` rises (see "First access after a reset"). An ERROR holds ``ahb_hreadyout`` low with ``ahb_hresp`` high in the first cycle of the data
 phase, and raises ``ahb_hreadyout`` with ``ahb_hresp`` still high in the second. ``ahb_hrdata`` is 0
 for writes and for every ERROR.
 
@@ -164,17 +164,19 @@ writes. Reads never have side effects.
    ======  ============  ======  ==============  ======================================================
 
 CYCLES counts ``clk`` cycles from the cycle in which the core copies the configuration to the cycle of
-its done. It is loaded together with DONE and is about 10 cycles shorter than the time from the START
-write to ``irq``. ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all three bits, as it
+its done. It is loaded together with DONE and is 7 to 10 ``clk`` cycles shorter than the time from the
+edge that stores the START to the first ``hclk`` edge at which ``irq`` is high. ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all three bits, as it
 stands after each ``hclk`` edge, so it follows a write to either register at the edge that stores the
 write.
 
 Cycles per block
 ----------------
 
-A block's CYCLES depends on its size and the release's lane count alone, not on the key, the seed,
-r or the bases, as long as the AXI port answers without back-pressure. The figures below were
-measured with the testbench's memory, which answers every read in 40 cycles.
+A block's CYCLES depends on its size, the release's lane count and r (P5 writes only the r/8 output
+bytes), not on the key, the seed or the bases, as long as the AXI port answers without back-pressure.
+The figures below were measured with the testbench's memory, which answers every read 40 cycles after
+its address handshake and every write 40 cycles after its last data beat. Each range runs from the
+least to the greatest r, on blocks after the first.
 
 .. table::
 
@@ -182,9 +184,9 @@ measured with the testbench's memory, which answers every read in 40 cycles.
    k     n          CYCLES, LANES = 2            CYCLES, LANES = 4
                     (releases 1.0 to 3.0)        (release 4.0)
    ====  =========  ===========================  ===========================
-   64    4,096      48,099 to 48,109             24,418 to 24,425
-   128   16,384     207,904                      104,733
-   256   65,536     922,194 (first after reset)  463,438 (first after reset)
+   64    4,096      48,061 to 48,109             24,382 to 24,429
+   128   16,384     207,863 to 207,906           104,694 to 104,737
+   256   65,536     922,194 (first after reset)  462,437 to 462,481
    ====  =========  ===========================  ===========================
 
 A block started at once after the core leaves reset takes about 930 cycles more, while the twiddle
@@ -252,7 +254,7 @@ IRQ_STATUS.ERROR is set; the same block also sets IRQ_STATUS.DONE.
                                                                               reporting itself idle
    1    DONE        the done of a block started by an accepted START since    an accepted START
                     the last ``hresetn``
-   2    CORE_RESET  the core in reset or in its quiet window (a level)        the core past its quiet
+   2    CORE_RESET  ``rst_n``                                                 the core past its quiet
                                                                               window
    3    ABORTED     the core in reset while a block started here runs         an accepted START
    4    AXI_ERROR   the done of a block that saw an error response            an accepted START
@@ -286,7 +288,7 @@ two-cycle ERROR response and change nothing:
    write to LOGK, RLEN or a base register while BUSY           ERROR, the register and the running
                                                                block are unchanged
    write to OUT_LO or OUT_HI while LOCK is set, or with a      ERROR, the output base is unchanged
-   LOCK write in its data phase
+   LOCK write of 1 in its data phase
    ==========================================================  =========================================
 
 A write to CTRL is judged in its address phase, before its data arrive, so a write of 0 gets the
@@ -304,7 +306,8 @@ accepted with OKAY, and DONE, ABORTED and AXI_ERROR clear at the edge that store
 the next access on. The configuration registers cannot be written until the block ends, and the core
 copies them when it sees the start. At the end DONE is set, BUSY clears, CYCLES and AXI_ERROR are
 loaded, and IRQ_STATUS.DONE is set. The output is in memory when DONE is seen, because the core
-reports done only after the last write response of P5.
+reports done only after the last write response of P5. DONE follows the block's last AXI handshake by
+at most 2k + 200 ``clk`` cycles and four ``hclk`` cycles.
 
 Give every area its own addresses. The block does not order a read and a write of one address inside
 a pass, so areas that overlap give a wrong result.
@@ -379,8 +382,9 @@ Resets
 
 Both clocks must run while either reset is asserted. ``rst_n`` must be low for at least 16 ``clk``
 cycles and 8 ``hclk`` cycles, and ``hresetn`` for at least 8 ``hclk`` cycles and 16 ``clk`` cycles.
-At power-up ``rst_n`` must not be released before ``hresetn`` has been low for 8 ``hclk`` cycles. The
-specification derives these figures in its section "Resets".
+At power-up ``rst_n`` must not be released before ``hresetn`` has been low for 8 ``hclk`` cycles.
+Either reset may be asserted again at any time after its release. The specification derives these
+figures in its section "Resets".
 
 .. list-table:: Resets in mid-operation
    :header-rows: 1
@@ -392,9 +396,9 @@ specification derives these figures in its section "Resets".
      - CORE_RESET reads 1, BUSY clears, and ABORTED and IRQ_STATUS.ABORT are set. START gets ERROR
        until CORE_RESET reads 0. The core never repeats the last START after release.
    * - ``rst_n`` during an AXI write burst or with reads outstanding
-     - every valid and ready output falls at once. The NoC port is reset by the same ``rst_n`` and
-       drops the burst and the reads, so no later beat completes them and no stale response reaches
-       the next block.
+     - every valid and ready output is low from the first ``clk`` edge after ``rst_n`` falls. The NoC
+       port is reset by the same ``rst_n`` and drops the burst and the reads, so no later beat
+       completes them and no stale response reaches the next block.
    * - ``rst_n`` while idle
      - CORE_RESET only. No ABORT, no DONE, no ``irq``, and the registers keep their values.
    * - ``rst_n`` some time after a finished block
@@ -409,8 +413,9 @@ specification derives these figures in its section "Resets".
        registers read their reset values, BUSY reads 1 until the core is idle, and writes to CTRL and
        the configuration registers get ERROR meanwhile. Its done is discarded: no DONE, no ``irq``,
        CYCLES unchanged.
-   * - ``hresetn`` within about 3 ``hclk`` cycles after a START was accepted
-     - the block may or may not run. Nothing is reported for it, and BUSY reads 1 while it runs.
+   * - ``hresetn`` within three ``hclk`` cycles after the edge that stores a START
+     - the block may or may not run; after that it runs. Nothing is reported for it, and BUSY reads 1
+       while it runs.
    * - ``hresetn`` while idle, or after a finished block
      - registers return to reset values, LOCK included. No event is raised and no block starts.
    * - ``rst_n`` alone with LOCK set
@@ -437,13 +442,14 @@ First access after a reset
 
    * - Case
      - Outcome
-   * - AHB address phase at the first ``hclk`` edge after ``hresetn`` rises
-     - taken. The registers leave reset at the second edge, and the data phase holds
-       ``ahb_hreadyout`` low with ``ahb_hresp`` OKAY until then. The transfer completes at the third
-       edge with its normal response. A write is stored, a read returns the register's value.
+   * - AHB address phase at the first or second ``hclk`` edge after ``hresetn`` rises
+     - taken, and held with ``ahb_hreadyout`` low and OKAY until the registers have left reset. It
+       completes at the fourth edge with its normal response. A write is stored, a read returns the
+       register's value.
    * - AHB access right after ``rst_n`` rises
      - answered at once. STATUS shows CORE_RESET, and a write to CTRL gets ERROR until CORE_RESET
-       reads 0, which happens within 8 ``hclk`` cycles of the rise of ``rst_n``.
+       reads 0, which happens within 8 ``hclk`` cycles of the rise of ``rst_n``, or within 10 ``hclk``
+       cycles of the rise of ``hresetn`` where that comes later.
    * - START soon after ``rst_n`` rises
      - accepted once CORE_RESET reads 0. The core then waits for its twiddle tables, which are full
        1,033 ``clk`` cycles after it leaves reset, so a block started at once takes about 930 cycles

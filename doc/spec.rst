@@ -422,8 +422,10 @@ address is 32-byte aligned. The write queue holds three beats.
    ==============  ======================================================================
 
 The outstanding reads are bounded by the free row-buffer space (32 groups of eight beats, 256 beats,
-or 384 in P4). At most 42 reads were in flight at the testbench memory's latency of 40 cycles
-(testbench run test=workload). An error response (``axi_rresp`` or ``axi_bresp`` not OKAY) sets the
+or 384 in P4), and in a P5 store by its k key reads (up to 1,024), which are issued without the
+row-buffer credit because each key byte has its own place in the row buffers. At most 42 reads were in
+flight with the testbench's memory (testbench run test=workload), which answers every read 40 cycles
+after its address handshake and every write 40 cycles after its last data beat. An error response (``axi_rresp`` or ``axi_bresp`` not OKAY) sets the
 block's error flag two cycles after its handshake. The flag stays set until the next block starts,
 and the sequencer samples it two cycles after the last ``cmd_done`` for ``done_error``.
 
@@ -488,8 +490,10 @@ S is 32 at k = 64 and 0 from k = 128 on (Hazard distance).
    ====  =========  ==========  =========  =======  =================  =======================
    k     n          Arithmetic  O          F        CYCLES, measured   Run
    ====  =========  ==========  =========  =======  =================  =======================
-   64    4,096      45,056      about 330  1,408    48,099 to 48,109   test=workload
-   128   16,384     204,800     about 460  768      207,904            test=k128
+   64    4,096      45,056      about 330  1,408    48,061 to 48,109   testbench at r = 256
+                                                                       and n - 256
+   128   16,384     204,800     about 460  768      207,863 to         testbench at r = 256
+                                                    207,906            and n - 256
    256   65,536     917,504     about 750  0        922,194 (W = 960)  test=k256
    512   262,144    4,063,232                                          not run
    1024  1,048,576  17,825,792                                         not run
@@ -505,10 +509,12 @@ the first after reset, so it includes W. At k = 1024 the block takes about 17.84
    ====  =========  ==========  ========  =========  ===  =====================  ===========================
    k     n          Arithmetic  S         O          F    CYCLES, measured       Run
    ====  =========  ==========  ========  =========  ===  =====================  ===========================
-   64    4,096      22,528      32 (256)  about 327  0    24,418 to 24,425       test=workload, sign-off
-                                                                                 bench and seeds 1 and 2
-   128   16,384     102,400     0         about 467  0    104,733                test=k128
-   256   65,536     458,752     0         about 746  0    463,438 (W about 955)  test=k256
+   64    4,096      22,528      32 (256)  about 327  0    24,382 to 24,429       testbench at r = 256 and
+                                                                                 n - 256
+   128   16,384     102,400     0         about 467  0    104,694 to 104,737     testbench at r = 256 and
+                                                                                 n - 256
+   256   65,536     458,752     0         about 746  0    462,437 to 462,481     testbench at r = 256 and
+                                                                                 n - 256
    512   262,144    2,031,616   0                                                not run
    1024  1,048,576  8,912,896   0                                                not run
    ====  =========  ==========  ========  =========  ===  =====================  ===========================
@@ -519,7 +525,8 @@ from the hold monitor in the same runs (``make lanes4-holds``). The model's coun
 CYCLES differ by 5 O alone. O is within a few cycles of its two-lane value, because a pass's first
 load, last drain and last store do not depend on the lane count. At k = 64 and k = 128 the first block
 after reset takes 25,333 and 105,688 cycles, and W is the difference to the later blocks (913 and
-955 cycles). The k = 256 block was the first after reset, so it includes W.
+955 cycles). Each measured range runs from the least to the greatest r on blocks after the first,
+because P5 writes only the r/8 output bytes.
 
 The requirement bounds a 4,096-bit block at 128,000 / LANES cycles, which is 64,000 at two lanes.
 The testbench run test=workload measures the most cycles that one block took, from the START write to
@@ -653,8 +660,9 @@ Two windows have either of two outcomes, and the testbench accepts exactly these
 
 * A core reset that falls within a few nanoseconds after a block has finished gives either DONE or
   ABORTED for that block, never both and never neither.
-* A fabric reset that falls within about three ``hclk`` cycles after a START was accepted may or may
-  not let that block run. Nothing is reported for it either way, and BUSY reads 1 while it runs.
+* A fabric reset that falls within three ``hclk`` cycles after the edge that stores a START may or may
+  not let that block run; one that falls later lets it run. Nothing is reported for it either way,
+  and BUSY reads 1 while it runs.
 
 Minimum lengths
 ---------------
@@ -682,7 +690,8 @@ Both are specified with more than 1.5 times that margin and rounded to whole cyc
 At power-up every flop of the crossing is unknown, so ``rst_n`` must not be released before
 ``hresetn`` has been low for 8 ``hclk`` cycles. The core then sees the fabric in reset before it leaves
 its own. After ``rst_n`` rises the core leaves reset two ``clk`` edges later and clears its in-reset
-level after its quiet window, and STATUS.CORE_RESET reads 0 within 8 ``hclk`` cycles of the rise. The
+level after its quiet window, and STATUS.CORE_RESET reads 0 within 8 ``hclk`` cycles of the rise, or
+within 10 ``hclk`` cycles of the rise of ``hresetn`` where that comes later. The
 testbench checks that bound and runs every reset at the minimum length.
 
 After test
@@ -1264,7 +1273,8 @@ Cycles. The lanes run in lockstep on four vectors of a strip, so the arithmetic 
 lanes (22,528 cycles at k = 64), and with two slots in each strip the factor-context waits vanish.
 At k = 64 a P4 strip has one slot, so the hazard check holds two frames in each P4 strip, 32 frames
 (256 cycles) in a block; from k = 128 on it holds none. The first block after reset takes 25,345
-cycles in sign-off's workload run, and every later 4,096-bit block 24,418 to 24,425 (the section
+cycles in sign-off's workload run, and every later 4,096-bit block 24,382 to 24,429 from the least
+to the greatest r (the section
 Throughput gives the four-lane tables).
 
 Floorplan. The macros keep release 3.0's arrangement, since every lane still reads every bank. Two
