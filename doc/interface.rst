@@ -427,9 +427,11 @@ figures in its section "Resets".
    * - ``hresetn`` during an AHB transfer
      - the transfer is lost. A write is not stored and a read returns 0. The AHB master, reset with
        it, does not wait for a response.
+   * - fabric reset with no AHB transfer taken
+     - ``ahb_hreadyout`` is 1 and ``ahb_hresp`` OKAY after every ``hclk`` edge of the reset, from the
+       first, at power-up, after scan shift and when the reset falls in a held data phase.
    * - AHB address phase taken while ``hresetn`` is low
-     - ``ahb_hreadyout`` is held low for up to four cycles, then the transfer completes with OKAY and
-       no effect, unless the registers leave reset meanwhile (next section).
+     - ``ahb_hreadyout`` is low for one cycle, then the transfer completes with OKAY and no effect.
    * - any reset during pass-through traffic
      - no effect. Every beat leaves two ``clk`` edges after it entered.
 
@@ -457,6 +459,16 @@ First access after a reset
    * - AXI after ``rst_n`` rises
      - every valid stays low until a block is started. ``axi_rready`` and ``axi_bready`` rise at the
        first ``clk`` edge after the core leaves reset.
+
+Releases 1.0 to 3.0 in a fabric reset
+=====================================
+
+In releases 1.0 to 3.0, ``ahb_hreadyout`` can be low after the first three ``hclk`` edges of a fabric
+reset in which no transfer is taken: at power-up and after scan shift, depending on what the flops
+held, and when the reset falls within two cycles after a transfer taken at the first or second edge
+after a release. An address phase taken while ``hresetn`` is low holds ``ahb_hreadyout`` low for up to
+four cycles there, and the transfer completes with OKAY and no effect, or with its normal response if
+the registers leave reset meanwhile.
 
 Releases without LOCK
 =====================

@@ -631,7 +631,12 @@ asynchronously at the pin and released through ``gpa_reset_sync``, two asynchron
 flops that release at the second clock edge after the pin rises. All other flops use synchronous reset
 from the synchronized signal, because the kit's scan flops have no asynchronous reset. The
 pass-through stages, the AHB address-phase registers and the core's held status word have no reset.
-Both clocks must run during either reset.
+From release 4.0 the register file has one more flop outside the chains, ``u_take_held``, which the
+``hresetn`` pin clears at once. It holds an AHB transfer taken at the first or second ``hclk`` edge
+after the release, while the synchronized reset is still high, until the registers leave reset. No
+other state can hold ``ahb_hreadyout`` low in a fabric reset, so it is high after every edge of a
+reset in which no transfer is taken, whatever the flops held before (power-up, scan shift, or a
+transfer held when the reset fell). Both clocks must run during either reset.
 
 .. list-table:: What each reset alone does
    :header-rows: 1
@@ -1264,8 +1269,10 @@ which includes the specification's limits of the derivative: the grade's, with t
 block at most 32,000 cycles, the die area at most release 3.0's 72,261 um2, the workload's power at
 most 180 mW and its energy at most 15,000 nJ); its frozen check keeps the pins, pin order and
 outline of release 3.0's DEF. The RTL change is ``lanes4/rtl.patch`` on release 3.0's sources
-(``runs/rtl-change-5.rst``), and the bench is the locked bench with the patches of releases 1.1, 2.2
-and 3.0 and ``lanes4/tb.patch``, which changes only the ID. The chip's supply for this place was
+(``runs/rtl-change-5.rst``), with the held-take flop of the section "Resets" in the register file
+(``runs/rtl-change-6.rst``). The bench is the locked bench with the patches of releases 1.1, 2.2 and
+3.0 and ``lanes4/tb.patch``, which changes the ID and checks ``ahb_hreadyout`` after every edge of
+every fabric reset. The chip's supply for this place was
 sized for releases 2.0 to 2.2 at 207.2 mW; that is the bound of the chip, and the derivative's own
 goals come from its estimate by kind (``runs/lanes4-1.rst``).
 

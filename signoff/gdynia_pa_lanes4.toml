@@ -65,6 +65,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains by location after global placement"
 
+# The register file's held take, cleared at once by the fabric reset pin
+[[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.u_take_held"]
+reason = "the pin clears the flop asynchronously and no data change can meet its release: the AHB master leaves reset with the same pin, so the flop's data is its cleared value at the first edge after the release; the release is also timed from the pin's input delay"
+
 # Resets, released through two-flop synchronizers with asynchronous set
 [[crossing]]
 scheme = "reset"
