@@ -26,9 +26,28 @@ dict set spare_field pitch {36.77 36.6}
 # 89.5 ps before their stations at SS.
 set cts_gate_tap_reference stations
 
-# Row buffers one grid step higher
+# Row buffers three grid steps higher
 # The trial's three overflowed gcells were horizontal, under row buffer 3
 # at y 1.7 to 9.1 um, where the AXI read data pins (x 165 to 185 um) fan
-# out to their port registers in the band beneath the buffers. One more
-# macro grid step gives that band a fifth more horizontal tracks.
-set rowbuf_lift 12.96
+# out to their port registers in the band beneath the buffers. One grid
+# step cleared them, but the netlist with the held-take flop, which
+# synthesis builds at medium effort with 2,338 more cells, overflowed the
+# same gcells again (3), two steps left none, and two steps with the
+# shallower scan_en tree below left one at y 13.7 um. Three steps give the
+# band three fifths more horizontal tracks than release 3.0's.
+set rowbuf_lift 17.28
+
+# scan_en tree one level shallower
+# With the held-take flop's netlist, func-mode scan_en missed its 833 ps
+# bound by 7.5 ps into lane 0's operand stations after both ECO rounds: the
+# path ran through eight BUFx12f stages (288 ps), and the top level split
+# the loads into halves whose buffers stood at their halves' centres, so the
+# trunk went 135 um west to the west half's buffer and came back 36 um east.
+# Eight branches from the second level up leave the tree one level shorter
+# and let the root drive the third level directly.
+set signal_trees [lmap entry $signal_trees {
+    if {[lindex $entry 0] eq "scan_en"} {
+        lset entry 1 2 {8 BUFx16f_ASAP7_75t_SL}
+    }
+    set entry
+}]
