@@ -214,3 +214,11 @@ releases 1.0 and 1.1, ``tb/pending`` since the testbench was locked for release 
 releases 2.1, 2.2 and 3.0) is empty. Release 3.0 failed the sign-off ``rtl`` check, the clock report
 and the spare field's reach in the full run of ``69f7887`` (``runs/lp-2.rst``); each was mended and
 passes in ``runs/lp-4.rst`` and in the full run of its release commit (``runs/lp-5.rst``). The known weaknesses that no check fails are listed in the README.
+
+Releases 1.0 to 3.0 keep a fault of the register file that none of their checks fails:
+``ahb_hreadyout`` can be low after the first three ``hclk`` edges of a fabric reset in which no
+transfer is taken (at power-up and after scan shift, depending on what the flops held, and when the
+reset falls within two cycles after a transfer taken at the first or second edge after a release),
+where the AMBA 3 AHB-Lite Protocol Specification (section 7.1.2, Reset) asks for HREADYOUT high.
+Their sources are frozen, so they keep it. Release 4.0 mends it (``runs/rtl-change-6.rst``), and the
+interface document's section "Releases 1.0 to 3.0 in a fabric reset" gives their behaviour.

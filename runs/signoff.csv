@@ -56,19 +56,19 @@ gdynia_pa_eco2,synth_cells,61671
 gdynia_pa_eco2,timed_endpoints,92432
 gdynia_pa_eco2,wire_length_um,1.13785e+06
 gdynia_pa_lanes4,bench_block4k_cycles,25345
-gdynia_pa_lanes4,cell_area_um2,19241
+gdynia_pa_lanes4,cell_area_um2,19031.6
 gdynia_pa_lanes4,core_area_um2,69816
 gdynia_pa_lanes4,die_area_um2,72260.8
-gdynia_pa_lanes4,excepted_endpoints,45040
+gdynia_pa_lanes4,excepted_endpoints,45038
 gdynia_pa_lanes4,exceptions,14
-gdynia_pa_lanes4,hold_slack_ns,0.014879
+gdynia_pa_lanes4,hold_slack_ns,0.014458
 gdynia_pa_lanes4,max_delays_ns,0.833
 gdynia_pa_lanes4,period_ns,0.833
-gdynia_pa_lanes4,power_mw,161.158
-gdynia_pa_lanes4,setup_slack_ns,0.011753
-gdynia_pa_lanes4,synth_cells,84071
-gdynia_pa_lanes4,timed_endpoints,116842
-gdynia_pa_lanes4,wire_length_um,1.39765e+06
+gdynia_pa_lanes4,power_mw,159.884
+gdynia_pa_lanes4,setup_slack_ns,0.011638
+gdynia_pa_lanes4,synth_cells,86409
+gdynia_pa_lanes4,timed_endpoints,116831
+gdynia_pa_lanes4,wire_length_um,1.43186e+06
 gdynia_pa_lp,bench_block4k_cycles,49023
 gdynia_pa_lp,cell_area_um2,13669.8
 gdynia_pa_lp,core_area_um2,69816
