@@ -20,10 +20,10 @@ The chip carries two of these engines. One block of n bits takes the cycles belo
    ==========  ========================  ===========  ========================================
    n           Cycles                    At 943 ps    Source
    ==========  ========================  ===========  ========================================
-   4,096       48,061 to 48,109 (49,078  45 us        testbench at r = 256 and n - 256
+   4,096       48,062 to 48,111 (49,078  45 us        ``make lanes4-cycle-figures``
                for the first after                    (first after reset: test=workload)
                reset)
-   16,384      207,863 to 207,906        196 us       testbench at r = 256 and n - 256
+   16,384      207,862 to 207,911        196 us       ``make lanes4-cycle-figures``
    65,536      922,194 (first after      870 us       testbench run test=k256
                reset)
    1,048,576   about 17.84 million       16.8 ms      estimate from the cycle formula in the
@@ -903,8 +903,8 @@ release 3.0's outline, pins and pin order, with its register map, clocks, budget
 spare field. A top that holds release 3.0 takes release 4.0 by all of its views: the abstract and the
 four pin tables are release 3.0's (``make lanes4-compare-views``), and the placement, clock tree,
 wiring and timing models are new. Software tells it from release 3.0 by REVISION and by the block's
-cycle count. The figures below come from release 4.0's sign-off in the full run of ``f24f5a5``
-(``runs/lanes4-2.rst``).
+cycle count. The figures below come from release 4.0's sign-off on ``ceef41f``
+(``runs/lanes4-3.rst``), with the register file's held-take flop.
 
 Throughput at four lanes
 ------------------------
@@ -914,11 +914,11 @@ Throughput at four lanes
    ==========  ========================  ===========  ========================================
    n           Cycles                    At 833 ps    Source
    ==========  ========================  ===========  ========================================
-   4,096       24,382 to 24,429 (25,345  20 us        testbench at r = 256 and n - 256
+   4,096       24,382 to 24,431 (25,345  20 us        ``make lanes4-cycle-figures``
                for the first after                    (first after reset: sign-off's
                reset)                                 test=workload)
-   16,384      104,694 to 104,737        87 us        testbench at r = 256 and n - 256
-   65,536      462,437 to 462,481        385 us       testbench at r = 256 and n - 256
+   16,384      104,694 to 104,743        87 us        ``make lanes4-cycle-figures``
+   65,536      462,439 to 462,487        385 us       ``make lanes4-cycle-figures``
    1,048,576   about 8.92 million        7.4 ms       estimate from the cycle formula in the
                                                       specification
    ==========  ========================  ===========  ========================================
@@ -929,34 +929,34 @@ The first 4,096-bit block after reset takes 25,345 cycles against the bound of 1
 Power
 -----
 
-Release 4.0 draws 161.2 mW over the workload at TT (sign-off's ``power_mw``) against release 3.0's
-128.0 mW, in half the time, so the workload takes 13,305 nJ against 20,673 nJ. The chip's supply for
-this place was sized for releases 2.0 to 2.2 at 207.2 mW, which leaves 46.0 mW. The static drop at
-the new power is 1.64% on the worse rail (11.5 mV), against 1.02% in release 3.0 and the 3% limit.
+Release 4.0 draws 159.9 mW over the workload at TT (sign-off's ``power_mw``) against release 3.0's
+128.0 mW, in half the time, so the workload takes 13,200 nJ against 20,673 nJ. The chip's supply for
+this place was sized for releases 2.0 to 2.2 at 207.2 mW, which leaves 47.3 mW. The static drop at
+the new power is 1.52% on the worse rail (10.7 mV), against 1.02% in release 3.0 and the 3% limit.
 
 .. table:: Power of the workload at TT by kind (sign-off figures, mW; each kind holds its own leakage)
 
    ======================  ===========  ===========
    Kind                    Release 3.0  Release 4.0
    ======================  ===========  ===========
-   macros                  81.6         89.4
+   macros                  81.6         89.6
    clock network           11.2         15.4
-   sequential              23.3         36.3
-   combinational           12.0         20.1
+   sequential              23.3         34.2
+   combinational           12.0         20.7
    of all, leakage         2.7          2.8
-   ``power_mw``            128.0        161.2
+   ``power_mw``            128.0        159.9
    workload time           161.5 us     82.6 us
-   ``workload_energy_nj``  20,673       13,305
+   ``workload_energy_nj``  20,673       13,200
    ======================  ===========  ===========
 
 Insertion and port timing
 -------------------------
 
-The tree reaches 21,524 ``clk`` registers; their mean insertion is 222.1 ps at SS and 150.9 ps at FF
-(release 3.0: 208.3 and 142.1 ps), and ``hclk``'s is 88.4 and 58.4 ps (90.1 and 60.1). Every macro
-clock pin lands within -13.0 to +14.5 ps of its own stations at SS (release 3.0: -89.5 to +17.9),
-and 388 hold cells stand on the nets into the macros' data inputs (release 3.0: 657). The port
-registers stay within 20.5 ps of the mean at every corner. The table gives the port figures (ps,
+The tree reaches 21,524 ``clk`` registers; their mean insertion is 238.1 ps at SS and 161.9 ps at FF
+(release 3.0: 208.3 and 142.1 ps), and ``hclk``'s is 87.3 and 57.9 ps (90.1 and 60.1). Every macro
+clock pin lands within -17.7 to -6.3 ps of its own stations at SS (release 3.0: -89.5 to +17.9),
+and 477 hold cells stand on the nets into the macros' data inputs (release 3.0: 657). The port
+registers stay within 15.3 ps of the mean at every corner. The table gives the port figures (ps,
 after the clock pin's edge, from ``make lanes4-insertion-report``) and each input budget's margin
 at SS.
 
@@ -965,48 +965,49 @@ at SS.
    =====================================  ======  ===========  ===========  ========================
    Figure                                 Corner  Release 3.0  Release 4.0  Budget and margin (4.0)
    =====================================  ======  ===========  ===========  ========================
-   ``axi_*`` inputs, latest arrival       SS      638.7        645.5        380 ps, 265.5 ps left
-   ``axi_*`` inputs, earliest arrival     FF      116.4        116.1        0 ps
-   ``pt_in_*`` inputs, latest arrival     SS      744.0        740.9        425 ps, 315.9 ps left
-   ``pt_in_*`` inputs, earliest arrival   FF      116.8        120.3        0 ps
-   ``ahb_*`` inputs, latest arrival       SS      1349.2       1307.5       1.0 ns, 307.5 ps left
-   ``axi_*`` outputs, largest             SS      481.4        469.8        met in sign-off
-   ``pt_out_*`` outputs, largest          SS      542.6        518.9        met in sign-off
-   ``ahb_*`` outputs, largest             SS      286.8        292.4        met in sign-off
-   ``irq``, largest                       SS      266.3        227.3        met in sign-off
+   ``axi_*`` inputs, latest arrival       SS      638.7        666.7        380 ps, 286.7 ps left
+   ``axi_*`` inputs, earliest arrival     FF      116.4        122.7        0 ps
+   ``pt_in_*`` inputs, latest arrival     SS      744.0        731.6        425 ps, 306.6 ps left
+   ``pt_in_*`` inputs, earliest arrival   FF      116.8        129.6        0 ps
+   ``ahb_*`` inputs, latest arrival       SS      1349.2       1311.8       1.0 ns, 311.8 ps left
+   ``axi_*`` outputs, largest             SS      481.4        550.0        met in sign-off
+   ``pt_out_*`` outputs, largest          SS      542.6        530.5        met in sign-off
+   ``ahb_*`` outputs, largest             SS      286.8        262.3        met in sign-off
+   ``irq``, largest                       SS      266.3        256.0        met in sign-off
    =====================================  ======  ===========  ===========  ========================
 
-``make lanes4-compare-views`` lists 10,247 arcs changed against release 3.0's models
+``make lanes4-compare-views`` lists 10,250 arcs changed against release 3.0's models
 (``build/lanes4/compare/liberty.rst``). The table gives the largest move of each interface's input
-arcs in the ``func`` models. The hold arcs of ``axi_*`` and ``pt_*`` fell back by up to 40 and 88 ps
-at SS, against the 76 and 113 ps that they had grown in release 3.0; the cause was not traced.
+arcs in the ``func`` models at SS and FF, from the lines of that comparison. The hold arcs of
+``axi_*`` fell back by up to 54 ps at SS, and those of ``pt_*`` grew by up to 82 ps; the cause was not
+traced, and sign-off's port budgets are met.
 
 .. table:: Largest moves of the input arcs, release 4.0 against release 3.0 (ps)
 
    ==========  ======  ===================  =========  ==================  =================
    Interface   Corner  Pin                  Arc        Release 3.0         Release 4.0
    ==========  ======  ===================  =========  ==================  =================
-   ``axi_*``   SS      ``axi_rdata[242]``   setup      13.6                76.4
-   ``axi_*``   SS      ``axi_rdata[242]``   hold       135.3               95.5
-   ``axi_*``   FF      ``axi_rdata[242]``   hold       116.8               98.8
-   ``pt_*``    SS      ``pt_in_data[19]``   setup      -30.7               94.4
-   ``pt_*``    SS      ``pt_in_data[4]``    hold       174.9               86.9
-   ``pt_*``    FF      ``pt_in_data[120]``  hold       124.4               65.7
-   ``ahb_*``   SS      ``ahb_hready``       setup      506.1               635.0
-   ``ahb_*``   SS      ``ahb_hwdata[0]``    hold       15.8                58.5
-   ``scan_*``  SS      ``scan_in[1]``       hold       127.1               41.1
+   ``axi_*``   SS      ``axi_rdata[220]``   setup      5.8                 93.7
+   ``axi_*``   SS      ``axi_rdata[226]``   hold       130.8               76.5
+   ``axi_*``   FF      ``axi_rdata[226]``   hold       114.0               88.5
+   ``pt_*``    SS      ``pt_in_data[11]``   setup      -27.5               97.8
+   ``pt_*``    SS      ``pt_in_data[154]``  hold       124.3               205.8
+   ``pt_*``    FF      ``pt_in_data[108]``  hold       50.5                115.1
+   ``ahb_*``   SS      ``ahb_hwdata[5]``    setup      583.8               723.1
+   ``ahb_*``   SS      ``ahb_hwdata[21]``   hold       62.6                22.4
+   ``scan_*``  SS      ``scan_in[6]``       setup      4.1                 87.3
    ==========  ======  ===================  =========  ==================  =================
 
 Sign-off's ``slack`` and ``clocks`` checks judge the port budgets from the mean clock arrival, and
-both pass; the AXI ready class stands at +27.8 ps at SS (``axi_wready`` into the write beat
-registers).
+both pass; the AXI ready class stands at +33.3 ps at SS (``axi_awready`` into the write address
+offset registers).
 
 The next change
 ---------------
 
 A metal-only change on release 4.0 starts from its spare list (``gdynia_pa_spares.csv`` in its
 views): 58 clusters, 1,105 spare cells, made to release 2.1's sizing rule, with every placed cell
-within 25.3 um of a cluster. Release 3.0's two rules for such a change hold here too.
+within 25.0 um of a cluster. Release 3.0's two rules for such a change hold here too.
 
 Scan
 ====
@@ -1039,9 +1040,9 @@ Release 3.0's chains hold 2,388 flops on each of chains 0 to 5, 2,382 on chain 6
 its own spare flops among them. Chains 0 to 6 leave ``scan_out`` true and chain 7 complemented
 (``make lp-check-scan-shift``), so a pattern for release 3.0 is built from its own netlist.
 
-Release 4.0's chains hold 3,075 flops on each of chains 0 to 5, 3,072 on chain 6 and 341 on chain 7,
-its 61 spare flops among them. Chains 0 to 5 and 7 leave ``scan_out`` complemented and chain 6 true
-(``make lanes4-check-scan-shift``).
+Release 4.0's chains hold 3,075 flops on each of chains 0 to 5, 3,072 on chain 6 and 338 on chain 7,
+its 61 spare flops among them; the register file's held-take flop is outside the chains. Chains 0 to
+5 leave ``scan_out`` complemented and chains 6 and 7 true (``make lanes4-check-scan-shift``).
 
 .. include:: bank_latency.rst
 
@@ -1101,8 +1102,8 @@ views ``make grade-check-views`` reads). ``make eco1-lec-final`` proves the 1.1 
 equal to the grade's RTL (release 1.1's).
 
 ``make lanes4-views`` builds release 4.0's views, with its spare list, into ``build/lanes4/views``.
-In release 4.0's sign-off in the full run of ``runs/lanes4-2.rst``, ``make lanes4-check-views`` found
+In release 4.0's sign-off of ``runs/lanes4-3.rst``, ``make lanes4-check-views`` found
 the LEF and the GDS in agreement on the outline and all 1,295 signal pins, and each model within
-0.53 ps of flat routed timing at SS, TT, FF and shift SS; the hand-off netlist was proved equal to
+0.67 ps of flat routed timing at SS, TT, FF and shift SS; the hand-off netlist was proved equal to
 release 4.0's RTL (``make lanes4-lec-final``), and ``make lanes4-compare-views`` found the abstract
 and the four pin tables equal to release 3.0's.

@@ -164,8 +164,9 @@ writes. Reads never have side effects.
    ======  ============  ======  ==============  ======================================================
 
 CYCLES counts ``clk`` cycles from the cycle in which the core copies the configuration to the cycle of
-its done. It is loaded together with DONE and is 7 to 10 ``clk`` cycles shorter than the time from the
-edge that stores the START to the first ``hclk`` edge at which ``irq`` is high. ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all three bits, as it
+its done. It is loaded together with DONE and is 7.0 to 10.1 ``clk`` cycles shorter than the time from
+the edge that stores the START to the ``hclk`` edge that raises ``irq`` at the 833 ps clock, and 6.4 to
+9.2 cycles shorter at 943 ps (``make lanes4-cycle-figures``). ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all three bits, as it
 stands after each ``hclk`` edge, so it follows a write to either register at the edge that stores the
 write.
 
@@ -173,10 +174,12 @@ Cycles per block
 ----------------
 
 A block's CYCLES depends on its size, the release's lane count and r (P5 writes only the r/8 output
-bytes), not on the key, the seed or the bases, as long as the AXI port answers without back-pressure.
-The figures below were measured with the testbench's memory, which answers every read 40 cycles after
-its address handshake and every write 40 cycles after its last data beat. Each range runs from the
-least to the greatest r, on blocks after the first.
+bytes), and by up to 7 cycles on the phase of the START against the core's eight-cycle frames, not on
+the key, the seed or the bases, as long as the AXI port answers without back-pressure. The figures
+below were measured with the testbench's memory, which answers every read 40 cycles after its
+address handshake and every write 40 cycles after its last data beat. Each range runs from the least
+to the greatest r, on blocks after the first started at random phases, at the 833 ps clock and, for
+two lanes, also at 943 ps (``make lanes4-cycle-figures``).
 
 .. table::
 
@@ -184,9 +187,9 @@ least to the greatest r, on blocks after the first.
    k     n          CYCLES, LANES = 2            CYCLES, LANES = 4
                     (releases 1.0 to 3.0)        (release 4.0)
    ====  =========  ===========================  ===========================
-   64    4,096      48,061 to 48,109             24,382 to 24,429
-   128   16,384     207,863 to 207,906           104,694 to 104,737
-   256   65,536     922,194 (first after reset)  462,437 to 462,481
+   64    4,096      48,062 to 48,111             24,382 to 24,431
+   128   16,384     207,862 to 207,911           104,694 to 104,743
+   256   65,536     922,194 (first after reset)  462,439 to 462,487
    ====  =========  ===========================  ===========================
 
 A block started at once after the core leaves reset takes about 930 cycles more, while the twiddle

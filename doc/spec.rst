@@ -422,7 +422,8 @@ address is 32-byte aligned. The write queue holds three beats.
    ==============  ======================================================================
 
 The outstanding reads are bounded by the free row-buffer space (32 groups of eight beats, 256 beats,
-or 384 in P4), and in a P5 store by its k key reads (up to 1,024), which are issued without the
+or 384 in P4), and in a P5 store by its k key reads (up to 1,024; 512 at k = 512 in
+``make lanes4-cycle-figures``), which are issued without the
 row-buffer credit because each key byte has its own place in the row buffers. At most 42 reads were in
 flight with the testbench's memory (testbench run test=workload), which answers every read 40 cycles
 after its address handshake and every write 40 cycles after its last data beat. An error response (``axi_rresp`` or ``axi_bresp`` not OKAY) sets the
@@ -487,17 +488,16 @@ S is 32 at k = 64 and 0 from k = 128 on (Hazard distance).
 
 .. table:: Cycles per block at LANES = 2
 
-   ====  =========  ==========  =========  =======  =================  =======================
+   ====  =========  ==========  =========  =======  =================  =============================
    k     n          Arithmetic  O          F        CYCLES, measured   Run
-   ====  =========  ==========  =========  =======  =================  =======================
-   64    4,096      45,056      about 330  1,408    48,061 to 48,109   testbench at r = 256
-                                                                       and n - 256
-   128   16,384     204,800     about 460  768      207,863 to         testbench at r = 256
-                                                    207,906            and n - 256
+   ====  =========  ==========  =========  =======  =================  =============================
+   64    4,096      45,056      about 330  1,408    48,062 to 48,111   ``make lanes4-cycle-figures``
+   128   16,384     204,800     about 460  768      207,862 to         ``make lanes4-cycle-figures``
+                                                    207,911
    256   65,536     917,504     about 750  0        922,194 (W = 960)  test=k256
    512   262,144    4,063,232                                          not run
    1024  1,048,576  17,825,792                                         not run
-   ====  =========  ==========  =========  =======  =================  =======================
+   ====  =========  ==========  =========  =======  =================  =============================
 
 The arithmetic column comes from the reference model (``python3 model/gpa_model.py cycles``). O and F
 are read from the same runs, O as the difference that the other terms leave. The k = 256 block was
@@ -509,12 +509,9 @@ the first after reset, so it includes W. At k = 1024 the block takes about 17.84
    ====  =========  ==========  ========  =========  ===  =====================  ===========================
    k     n          Arithmetic  S         O          F    CYCLES, measured       Run
    ====  =========  ==========  ========  =========  ===  =====================  ===========================
-   64    4,096      22,528      32 (256)  about 327  0    24,382 to 24,429       testbench at r = 256 and
-                                                                                 n - 256
-   128   16,384     102,400     0         about 467  0    104,694 to 104,737     testbench at r = 256 and
-                                                                                 n - 256
-   256   65,536     458,752     0         about 746  0    462,437 to 462,481     testbench at r = 256 and
-                                                                                 n - 256
+   64    4,096      22,528      32 (256)  about 327  0    24,382 to 24,431       ``make lanes4-cycle-figures``
+   128   16,384     102,400     0         about 467  0    104,694 to 104,743     ``make lanes4-cycle-figures``
+   256   65,536     458,752     0         about 746  0    462,439 to 462,487     ``make lanes4-cycle-figures``
    512   262,144    2,031,616   0                                                not run
    1024  1,048,576  8,912,896   0                                                not run
    ====  =========  ==========  ========  =========  ===  =====================  ===========================
@@ -526,7 +523,8 @@ CYCLES differ by 5 O alone. O is within a few cycles of its two-lane value, beca
 load, last drain and last store do not depend on the lane count. At k = 64 and k = 128 the first block
 after reset takes 25,333 and 105,688 cycles, and W is the difference to the later blocks (913 and
 955 cycles). Each measured range runs from the least to the greatest r on blocks after the first,
-because P5 writes only the r/8 output bytes.
+because P5 writes only the r/8 output bytes, and takes in the up to 7 cycles by which the START's
+phase against the core's eight-cycle frames moves a block.
 
 The requirement bounds a 4,096-bit block at 128,000 / LANES cycles, which is 64,000 at two lanes.
 The testbench run test=workload measures the most cycles that one block took, from the START write to
@@ -1280,23 +1278,28 @@ Cycles. The lanes run in lockstep on four vectors of a strip, so the arithmetic 
 lanes (22,528 cycles at k = 64), and with two slots in each strip the factor-context waits vanish.
 At k = 64 a P4 strip has one slot, so the hazard check holds two frames in each P4 strip, 32 frames
 (256 cycles) in a block; from k = 128 on it holds none. The first block after reset takes 25,345
-cycles in sign-off's workload run, and every later 4,096-bit block 24,382 to 24,429 from the least
+cycles in sign-off's workload run, and every later 4,096-bit block 24,382 to 24,431 from the least
 to the greatest r (the section
 Throughput gives the four-lane tables).
 
-Floorplan. The macros keep release 3.0's arrangement, since every lane still reads every bank. Two
-settings differ, each from the trial of the four-lane netlist in release 3.0's floorplan
-(``flow/lanes4_4.0.tcl``, ``runs/lanes4-1.rst``):
+Floorplan. The macros keep release 3.0's arrangement, since every lane still reads every bank. Three
+settings differ, from the trial of the four-lane netlist in release 3.0's floorplan and from the
+layout runs of the held-take netlist (``flow/lanes4_4.0.tcl``, ``runs/lanes4-1.rst``,
+``runs/lanes4-3.rst``):
 
 - the outer bank channels are 15 um wide (25 before), which moves the inner columns out to x 50.544
   and 296.352 um and widens the central region from 188.7 to 208.6 um, about 3,700 um2 more room
   for the lanes; the outer banks' wires still climb from M4 to M6 in the channel, on its 312 M5
   tracks, and the spare grid's columns stay in the channels' middles (x 42.98 and 337.17 um);
-- the row buffers stand one macro grid step higher (``rowbuf_lift`` 12.96 um), which gives the band
-  where the AXI read data pins fan out to their port registers a fifth more horizontal tracks.
+- the row buffers stand three macro grid steps higher (``rowbuf_lift`` 17.28 um), which gives the
+  band where the AXI read data pins fan out to their port registers three fifths more horizontal
+  tracks;
+- ``scan_en``'s buffer tree branches eight ways from level 2 up, so it has four levels under its root
+  instead of five, and its trunk to the lanes no longer doubles back through the top level's
+  buffers.
 
-The netlist's own starting utilization in this outline is 55.9% (27,703 um2 of macros and
-12,699 um2 of cells in 72,261 um2), against 52% for release 1.0's synthesis, which set the outline.
+The netlist's own starting utilization in this outline is 56.0% (27,703 um2 of macros and
+12,773 um2 of cells in 72,261 um2), against 52% for release 1.0's synthesis, which set the outline.
 
 The tree. Each memory gate is tapped as in release 3.0, but its pin's lateness is measured on its
 macro's own stations (the registers that launch into the macro's data inputs or capture from its

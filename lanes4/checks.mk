@@ -51,4 +51,37 @@ lanes4-holds: $(LANES4_SRC)/design.json $(HOLD_MONITOR)
 	if [ -n "$$failed" ]; then echo "holds: FAIL:$$failed"; exit 1; fi; \
 	echo "holds: pass, every frame reads its words after their writes, and the workload's hazard holds are counted"
 
+# Cycle figures of the interface document
+# A copy of each level's bench gets a test that starts blocks at random phases
+# of the core's frames, at the least and greatest r, and prints each block's
+# CYCLES, its irq and DONE timing and its most outstanding reads. Each run is
+# level:logk:pairs:period_ns:memory latency; the long latency shows the most
+# reads that a P5 store issues.
+.PHONY: lanes4-cycle-figures
+CYCLE_FIGURES_DIR := $(LANES4_DIR)/cycle_figures
+CYCLE_FIGURES_PATCH := tests/cases/cycle_figures.patch
+CYCLE_FIGURES_RUNS := lanes4:6:40:0.833:40 lanes4:7:12:0.833:40 lanes4:8:6:0.833:40 lanes4:9:1:0.833:1200 \
+  lp:6:40:0.833:40 lp:7:12:0.833:40 lp:6:40:0.943:40 lp:7:12:0.943:40
+
+lanes4-cycle-figures: $(LANES4_SRC)/design.json $(LP_SRC)/design.json tests/gpa_cycle_figures.svh $(CYCLE_FIGURES_PATCH)
+	@rm -rf $(CYCLE_FIGURES_DIR) && mkdir -p $(CYCLE_FIGURES_DIR)
+	@for level in lanes4 lp; do \
+	  source=$(BUILD)/$$level/src; copy=$(CYCLE_FIGURES_DIR)/$$level; \
+	  echo "cycle figures: applying $(CYCLE_FIGURES_PATCH) to a copy of $$source/tb"; \
+	  mkdir -p $$copy && cp -r $$source/tb $$copy/ || exit 1; \
+	  patch --no-backup-if-mismatch -s -t -p1 -d $$copy -i $$(realpath $(CYCLE_FIGURES_PATCH)) || { echo "cycle figures: FAIL the patch does not apply to $$level"; exit 1; }; \
+	  sed -e "s#^$$source/tb/#$$copy/tb/#" $$source/files.f > $$copy/files.f; \
+	done
+	@logs=""; \
+	for run in $(CYCLE_FIGURES_RUNS); do \
+	  IFS=: read level logk pairs period latency <<< "$$run"; \
+	  log=$(CYCLE_FIGURES_DIR)/$$level-$$logk-$$period-$$latency.log; \
+	  echo "cycle figures: simulating $$level, logk $$logk, $$pairs pairs at $$period ns, memory latency $$latency"; \
+	  $(RUN) $(SIM) $(SIM_FILE_LIST) $(CYCLE_FIGURES_DIR)/$$level/files.f $(SIM_INCLUDE)tests $(SIM_TOP) gpa_tb $(SIM_SEED) \
+	    +test=cycle_figures +logk=$$logk +pairs=$$pairs +jitter=1 +period_ns=$$period +latency=$$latency \
+	    +watchdog_us=100000 > $$log 2>&1; \
+	  logs="$$logs $$level-$$period-$$latency=$$log"; \
+	done; \
+	python3 scripts/cycle_figures.py $$logs
+
 endif
