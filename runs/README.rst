@@ -44,6 +44,10 @@ lanes4-1    4       clock tree  -82.4    -388  +5.2 at FF       4 gcells    n/a 
 lanes4-1    4       clock tree  -111.2   -386  -13.2 at FF      3 gcells    n/a   46,290 (flow)
 lanes4-1    4       ECO stage   +15.4    0     +15.1 at FF      0           0     46,925 (flow)
 lanes4-2    4       sign-off    +11.8    0     +14.9 at FF      0           0     47,205 (flow)
+lanes4-3    4       global rte  n/a      n/a   n/a              3 gcells    n/a   n/a
+lanes4-3    4       ECO stage   -7.5     -0.18 +15.2 at FF      0           0     47,177 (flow)
+lanes4-3    4       global rte  n/a      n/a   n/a              1 gcell     n/a   n/a
+lanes4-3    4       sign-off    +11.6    0     +14.5 at FF      0           0     46,996 (flow)
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -100,3 +104,10 @@ in ns), the trial with 15 um channels alone, and the chosen floorplan (15 um cha
 buffers one step higher) after its second ECO round, with the router's own violation count in the
 DRC column; the area is the flow's placed design area with the macros. ``lanes4-2`` is the full run of ``make signoff``
 on ``f24f5a5``, which signed off all seven releases in one piece; its figures are release 4.0's.
+
+``lanes4-3`` is release 4.0 laid out again after the register file's held-take flop
+(``rtl-change-6.rst``). Its four rows are the runs of its record: the first stopped at global route
+by its overflow, the second (row buffers two steps up) missed ``scan_en`` after its second ECO round
+(TNS in ns, router violations in the DRC column), the third (with the shallower ``scan_en`` tree)
+stopped at global route, and the fourth (row buffers three steps up) is the layout whose sign-off by
+``make signoff-4.0`` on ``ceef41f`` gives the row's figures.

@@ -9,20 +9,20 @@ changed in metal. The change is one flop, but synthesis now keeps its medium-eff
 
 .. table:: The runs, worst figures of the flow's class table (setup at SS, hold at FF)
 
-   ===  =======================================  ========  ===============  ===============  ==========
-   Run  Settings against ``runs/lanes4-1.rst``    Overflow  Global route     Finish stage     Result
-   ===  =======================================  ========  ===============  ===============  ==========
-   1    none                                      3 gcells  not timed        not reached      stopped at
-                                                                                              global route
-   2    row buffers two grid steps up             0         -50.1 ps setup,  -7.5 ps setup    one class
-        (15.12 um)                                          +6.9 ps hold     (``scan_en``),   missed
-                                                                             +15.2 ps hold
-   3    run 2 and ``scan_en``'s tree one level    1 gcell   not timed        not reached      stopped at
-        shallower                                                                             global route
-   4    run 3 with the row buffers three steps    0         -6.9 ps setup,   +10.3 ps setup   every class
-        up (17.28 um)                                       -23.6 ps hold    (``scan_en``),   met
-                                                                             +15.2 ps hold
-   ===  =======================================  ========  ===============  ===============  ==========
+   ===  ======================================  ========  ===============  ==============  ============
+   Run  Settings against ``runs/lanes4-1.rst``  Overflow  Global route     Finish stage    Result
+   ===  ======================================  ========  ===============  ==============  ============
+   1    none                                    3 gcells  not timed        not reached     stopped at
+                                                                                           global route
+   2    row buffers two grid steps              0         -50.1 ps setup,  -7.5 ps setup   one class
+        up (15.12 um)                                     +6.9 ps hold     (``scan_en``),  missed
+                                                                           +15.2 ps hold
+   3    run 2 and ``scan_en``'s tree            1 gcell   not timed        not reached     stopped at
+        one level shallower                                                                global route
+   4    run 3 with the row buffers              0         -6.9 ps setup,   +10.3 ps setup  every class
+        three steps up (17.28 um)                         -23.6 ps hold    (``scan_en``),  met
+                                                                           +15.2 ps hold
+   ===  ======================================  ========  ===============  ==============  ============
 
 Run 1 overflowed the three gcells that release 4.0's own trial overflowed: horizontal, under row
 buffer 3 at x 172.7 to 175.6 um and y 1.7 to 7.4 um, where the AXI read data pins fan out to their

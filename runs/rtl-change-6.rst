@@ -43,23 +43,21 @@ Bench
   ``DFFASRHQNx1`` acts on edges of its pins only, so a level held from time 0 would leave the
   reset synchronizer and ``u_take_held`` unknown until the first edge; the cell reacts to the level.
 
-.. table:: The bench before and after the change (Poppy four-state unless named)
+.. table:: The bench before and after the change (the simulator in four states unless named)
 
-   ===========================================  ===========================  ===================
-   Run                                          Before (release 4.0's RTL    After
-                                                of ``003d2cd``)
-   ===========================================  ===========================  ===================
-   all 12 tests, four-state                     each fails at power-up,      BENCH PASS
-                                                ``HREADYOUT x`` after edges
-                                                1 to 3
-   ``reset_fabric``, random start (Poppy        10 of 10 fail                all pass
-   ``--two-state=random``, seeds 1 to 10)
-   ``regs``, Verilator random start, seeds      5 of 5 fail at power-up      5 of 5 pass
-   1 to 5
-   ``make lanes4-function`` (lock, design,      ``FAIL bench 15 of 16``      ``PASS bench 16 of
-   bench)                                       (``reset_fabric``, the       16``
-                                                reset in a held data phase)
-   ===========================================  ===========================  ===================
+   =================================  =========================================  =================
+   Run                                Before (release 4.0's RTL of ``003d2cd``)  After
+   =================================  =========================================  =================
+   all 12 tests, four-state           each fails at power-up,                    BENCH PASS
+                                      ``HREADYOUT x`` after edges 1 to 3
+   ``reset_fabric``, random start     10 of 10 fail                              all pass
+   (two-state, seeds 1 to 10)
+   ``regs``, Verilator random start,  5 of 5 fail at power-up                    5 of 5 pass
+   seeds 1 to 5
+   ``make lanes4-function`` (lock,    ``FAIL bench 15 of 16``                    ``PASS bench 16``
+   design, bench)                     (``reset_fabric``, the reset               ``of 16``
+                                      in a held data phase)
+   =================================  =========================================  =================
 
 The four-state failure of ``reset_fabric`` before the change:
 
