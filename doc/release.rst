@@ -2,7 +2,7 @@
 Gdynia-PA releases
 ==================
 
-Gdynia-PA has six releases, and release 4.0 is signed off and waits for its release run. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
+Gdynia-PA has seven releases. Release 1.1 adds the ERROR interrupt and ID revision 0x02 to release
 1.0, as a change made on the finished 1.0 layout, so both have the same outline, pins, clocks and
 budgets. Release 2.0 is release 1.1's function closed with the core clock at 1.2 GHz (833 ps), with a
 new placement and clock tree in release 1.1's outline, pins and pin order. Release 2.1 is release 2.0
@@ -10,13 +10,24 @@ laid out anew with a spare field and revision cells, ready for a metal-only chan
 is that change: the output-base lock and REVISION 0x03, wired from release 2.1's spares on its
 finished layout. Release 3.0, the low-power respin, is the grade laid out anew with release 2.2's
 function, REVISION 0x04 and clock gates on its idle memories and register groups, in release 2.2's
-outline, pins and pin order.
+outline, pins and pin order. Release 4.0, the four-lane derivative, is release 3.0's block with four
+lanes, REVISION 0x05 and a register file that holds ``ahb_hreadyout`` high through a fabric reset, in
+release 3.0's outline, pins and pin order.
 
 .. table:: Releases
 
    =======  ===========  =====================================================================
    Release  Commit       Verdicts
    =======  ===========  =====================================================================
+   4.0      ``1a9d58c``  ``make signoff-4.0`` on ``ceef41f`` (the same sources), with release
+                         3.0's layout rebuilt beside it to its DEF: ``SIGNOFF PASS
+                         gdynia_pa_lanes4: 29 passed``, none pending, every own check passed
+                         (``runs/lanes4-3.rst``); the sign-off command's release run on
+                         ``1a9d58c``: ``SIGNOFF PASS gdynia_pa_lanes4: 30 passed; not
+                         applicable: antenna, rebuilt, levels, faults``
+                         (``runs/release-7.rst``); ``make signoff`` in one piece has not run
+                         on these sources (the full run of ``f24f5a5``, ``runs/lanes4-2.rst``,
+                         signed off all seven levels before the held-take flop)
    2.2      ``eee584a``  ``make signoff`` on a clean checkout of ``ee76857`` (the same
                          sources) rebuilt releases 1.0 to 2.1 to their DEFs and signed off
                          1.0, 1.1 and 2.0; after the disk filled, ``make signoff-2.1`` and
@@ -91,17 +102,20 @@ Release 4.0
 Release 4.0 is release 3.0's block with four butterfly lanes in place of two, ID 0x4750_4105
 (REVISION 0x05), in release 3.0's outline, pins and pin order (its ``[frozen]`` table starts from
 the release 3.0 DEF), with release 3.0's register map, clocks, clock gates, spare field and revision
-cells. The first 4,096-bit block takes 25,345 cycles against release 3.0's 49,023, and the workload
-draws 161.2 mW and 13,305 nJ against 128.0 mW and 20,673 nJ. It is built in ``build/lanes4`` from
-release 3.0's sources with ``lanes4/rtl.patch`` and the bench with ``lanes4/tb.patch``
-(``runs/rtl-change-5.rst``), by the same stage scripts with the settings of ``flow/lanes4_4.0.tcl``
-read after release 3.0's (``runs/lanes4-1.rst``). Its sign-off configuration is
-``signoff/gdynia_pa_lanes4.toml``, which includes the specification's locked limits of the
-derivative. ``make signoff`` ran on ``f24f5a5`` in one piece on a clean checkout
-(4 h 30 min) and printed ``SIGNOFF PASS gdynia_pa_lanes4: 29 passed`` with every own check, and
-``SIGNOFF PASS`` for the six releases before it (``runs/lanes4-2.rst``). The sign-off command's release
-run on its release commit has not run yet, so release 4.0 is not made. It will hand over the views
-below, with its spare list.
+cells. Its register file holds ``ahb_hreadyout`` high after every edge of a fabric reset in which no
+transfer is taken (``runs/rtl-change-6.rst``). The first 4,096-bit block takes 25,345 cycles against
+release 3.0's 49,023, and the workload draws 159.9 mW and 13,200 nJ against 128.0 mW and 20,673 nJ.
+It is built in ``build/lanes4`` from release 3.0's sources with ``lanes4/rtl.patch`` and the bench
+with ``lanes4/tb.patch`` (``runs/rtl-change-5.rst``, ``runs/rtl-change-6.rst``), by the same stage
+scripts with the settings of ``flow/lanes4_4.0.tcl`` read after release 3.0's (``runs/lanes4-1.rst``,
+``runs/lanes4-3.rst``). Its sign-off configuration is ``signoff/gdynia_pa_lanes4.toml``, which includes
+the specification's locked limits of the derivative. ``make signoff-4.0`` on ``ceef41f`` printed
+``SIGNOFF PASS gdynia_pa_lanes4: 29 passed`` with every own check (``runs/lanes4-3.rst``), and the
+sign-off command's release run on its release commit ``1a9d58c`` printed ``SIGNOFF PASS
+gdynia_pa_lanes4: 30 passed`` (``runs/release-7.rst``). ``make signoff`` has not run in one piece on
+these sources. Release 4.0 hands over the views below, with its spare list. Its layout before the
+held-take flop, signed off in the full run of ``f24f5a5`` (``runs/lanes4-2.rst``), was never
+released.
 
 Release 3.0
 ===========
@@ -201,9 +215,10 @@ eco2-lec-change``. The integration notes explain how to use each view.
                                                      layout; 1.0 gave the same latencies and station
                                                      slacks within 0.1 ps; ``doc/bank_latency_2.0.rst``,
                                                      ``doc/bank_latency_2.1.rst``,
-                                                     ``doc/bank_latency_2.2.rst`` and
-                                                     ``doc/bank_latency_3.0.rst`` measured on the 2.0,
-                                                     2.1, 2.2 and 3.0 layouts
+                                                     ``doc/bank_latency_2.2.rst``,
+                                                     ``doc/bank_latency_3.0.rst`` and
+                                                     ``doc/bank_latency_4.0.rst`` measured on the 2.0,
+                                                     2.1, 2.2, 3.0 and 4.0 layouts
    ================================================  ==================================================
 
 Listed misses

@@ -48,6 +48,7 @@ lanes4-3    4       global rte  n/a      n/a   n/a              3 gcells    n/a 
 lanes4-3    4       ECO stage   -7.5     -0.18 +15.2 at FF      0           0     47,177 (flow)
 lanes4-3    4       global rte  n/a      n/a   n/a              1 gcell     n/a   n/a
 lanes4-3    4       sign-off    +11.6    0     +14.5 at FF      0           0     46,996 (flow)
+release-7   4       release     +11.6    0     +14.5 at FF      0           0     46,996 (flow)
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -110,4 +111,5 @@ on ``f24f5a5``, which signed off all seven releases in one piece; its figures ar
 by its overflow, the second (row buffers two steps up) missed ``scan_en`` after its second ECO round
 (TNS in ns, router violations in the DRC column), the third (with the shallower ``scan_en`` tree)
 stopped at global route, and the fourth (row buffers three steps up) is the layout whose sign-off by
-``make signoff-4.0`` on ``ceef41f`` gives the row's figures.
+``make signoff-4.0`` on ``ceef41f`` gives the row's figures. ``release-7.rst`` records the release run of 4.0 on
+``1a9d58c``.
