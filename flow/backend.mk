@@ -152,6 +152,13 @@ layout-picture: $(FINAL_ODB)
 # 3.0, 2.2 and 2.0. The longest sign-off starts first, and the two lines
 # carry about the same work in the measured stage times.
 #
+# Release 4.0's sign-off runs with no other sign-off beside it: its sign-off
+# command alone held 14.5 GB, and with release 3.0's beside it the machine's
+# 47 GB ran out and the kernel ended it (runs/lanes4-4.rst). Any two of the
+# other six levels' sign-offs peaked at 39.1 to 44.2 GB in the same run. The
+# second line's sign-offs therefore wait for release 4.0's to end, whether it
+# passed or not, and build their layouts meanwhile.
+#
 # Each job writes its exit status and its start and end to SIGNOFF_RUN_DIR
 # and exits 0, so that a failure stops only the jobs that read its layout;
 # the target fails at the end if any status is not 0.
@@ -201,6 +208,7 @@ $(call signoff_needs,signoff-2.1,layout-2.1 layout-2.0)
 $(call signoff_needs,signoff-2.2,layout-2.2 layout-2.1)
 $(call signoff_needs,signoff-3.0,layout-3.0 layout-2.2)
 $(call signoff_needs,signoff-4.0,layout-4.0 layout-3.0)
+$(SIGNOFF_RUN_DIR)/signoff-3.0.status: | $(SIGNOFF_RUN_DIR)/signoff-4.0.status
 
 signoff_line_of = $(if $(filter $(1),$(SIGNOFF_FIRST_ORDER)),FIRST,SECOND)
 signoff_cpus = $(SIGNOFF_$(call signoff_line_of,$(1))_CPUS)
