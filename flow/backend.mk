@@ -154,10 +154,11 @@ layout-picture: $(FINAL_ODB)
 #
 # Release 4.0's sign-off runs with no other sign-off beside it: its sign-off
 # command alone held 14.5 GB, and with release 3.0's beside it the machine's
-# 47 GB ran out and the kernel ended it (runs/lanes4-4.rst). Any two of the
-# other six levels' sign-offs peaked at 39.1 to 44.2 GB in the same run. The
-# second line's sign-offs therefore wait for release 4.0's to end, whether it
-# passed or not, and build their layouts meanwhile.
+# 47 GB ran out and the kernel ended it (runs/lanes4-4.rst). The four pairs
+# of other levels' sign-offs that ran side by side in the same run peaked at
+# 39.1 to 44.2 GB of used memory, sampled every 30 s. The second line's
+# sign-offs therefore wait for release 4.0's to end, whether it passed or not,
+# and build their layouts meanwhile.
 #
 # Each job writes its exit status and its start and end to SIGNOFF_RUN_DIR
 # and exits 0, so that a failure stops only the jobs that read its layout;

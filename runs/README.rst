@@ -49,6 +49,7 @@ lanes4-3    4       ECO stage   -7.5     -0.18 +15.2 at FF      0           0   
 lanes4-3    4       global rte  n/a      n/a   n/a              1 gcell     n/a   n/a
 lanes4-3    4       sign-off    +11.6    0     +14.5 at FF      0           0     46,996 (flow)
 release-7   4       release     +11.6    0     +14.5 at FF      0           0     46,996 (flow)
+lanes4-4    4       sign-off    +11.6    0     +14.5 at FF      0           0     46,996 (flow)
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -113,3 +114,8 @@ by its overflow, the second (row buffers two steps up) missed ``scan_en`` after 
 stopped at global route, and the fourth (row buffers three steps up) is the layout whose sign-off by
 ``make signoff-4.0`` on ``ceef41f`` gives the row's figures. ``release-7.rst`` records the release run of 4.0 on
 ``1a9d58c``.
+
+``lanes4-4`` is the full run of ``make signoff`` on ``475681a``, in which releases 1.0 to 3.0
+passed and the kernel ended release 4.0's sign-off for want of memory; its row is release 4.0's
+sign-off by ``make signoff-4.0`` run again alone in the same build folder, whose figures equal
+those of ``lanes4-3``.
