@@ -164,9 +164,10 @@ writes. Reads never have side effects.
    ======  ============  ======  ==============  ======================================================
 
 CYCLES counts ``clk`` cycles from the cycle in which the core copies the configuration to the cycle of
-its done. It is loaded together with DONE and is 7.0 to 10.1 ``clk`` cycles shorter than the time from
-the edge that stores the START to the ``hclk`` edge that raises ``irq`` at the 833 ps clock, and 6.4 to
-9.2 cycles shorter at 943 ps (``make lanes4-cycle-figures``). ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all three bits, as it
+its done. It is loaded together with DONE. The time from the edge that stores the START to the
+``hclk`` edge that raises ``irq`` is more than CYCLES + 2 ``clk`` cycles + 2 ``hclk`` cycles and at
+most CYCLES + 3 ``clk`` cycles + 3 ``hclk`` cycles (6.8 to 10.2 ``clk`` cycles more than CYCLES at
+833 ps, 6.2 to 9.4 at 943 ps). ``irq`` is a flop that holds \|(IRQ_STATUS & IRQ_EN), over all three bits, as it
 stands after each ``hclk`` edge, so it follows a write to either register at the edge that stores the
 write.
 
@@ -176,8 +177,9 @@ Cycles per block
 A block's CYCLES depends on its size, the release's lane count and r (P5 writes only the r/8 output
 bytes), and by up to 7 cycles on the phase of the START against the core's eight-cycle frames, not on
 the key, the seed or the bases, as long as the AXI port answers without back-pressure. The figures
-below were measured with the testbench's memory, which answers every read 40 cycles after its
-address handshake and every write 40 cycles after its last data beat. Each range runs from the least
+below were measured with the testbench's memory, which raises RVALID 40 ``clk`` cycles after a
+read's address handshake, and BVALID 40 cycles after a write's last data beat or address handshake,
+whichever is later, and holds every ready high. Each range runs from the least
 to the greatest r, on blocks after the first started at random phases, at the 833 ps clock and, for
 two lanes, also at 943 ps (``make lanes4-cycle-figures``).
 

@@ -425,8 +425,8 @@ The outstanding reads are bounded by the free row-buffer space (32 groups of eig
 or 384 in P4), and in a P5 store by its k key reads (up to 1,024; 512 at k = 512 in
 ``make lanes4-cycle-figures``), which are issued without the
 row-buffer credit because each key byte has its own place in the row buffers. At most 42 reads were in
-flight with the testbench's memory (testbench run test=workload), which answers every read 40 cycles
-after its address handshake and every write 40 cycles after its last data beat. An error response (``axi_rresp`` or ``axi_bresp`` not OKAY) sets the
+flight with the testbench's memory (testbench run test=workload), whose latency the interface
+document gives in "Cycles per block". An error response (``axi_rresp`` or ``axi_bresp`` not OKAY) sets the
 block's error flag two cycles after its handshake. The flag stays set until the next block starts,
 and the sequencer samples it two cycles after the last ``cmd_done`` for ``done_error``.
 
