@@ -437,7 +437,7 @@ once were found sound. G-10 to G-14 come from the review of release 3.0.
      - medium
      - Release 3.0's full run took 5 h 39 min, twice the run before it, with the cause not looked into; at that pace seven levels cannot finish in a working session.
      - The logs show no overlap with other runs and the same work per check, with the simulations' CPU time at 0.62 to 0.88 of their wall time and 22% of the CPUs' busy time lost to the host (steal) since boot; about 1.3 to 1.6 of the factor of 2.2 is explained. ``make signoff`` now runs seven levels as make jobs on two lines under ``make -j 2``, with no polling, and prints each job's times, the space taken and the steal over the run. Release 4.0's sign-off runs with no other sign-off beside it, since beside release 3.0's it ran the machine out of memory.
-     - ``runs/lanes4-1.rst`` (cause, stage times, schedule); the full run of seven levels on ``f24f5a5`` in 4 h 30 min with 9% steal and 49.2 GB (``runs/lanes4-2.rst``); the full run of ``475681a``, in which the kernel ended release 4.0's sign-off for want of memory and the other six levels passed in 230 min, release 4.0 passing when run again alone (``runs/lanes4-4.rst``); the changed schedule has not run in full
+     - ``runs/lanes4-1.rst`` (cause, stage times, schedule); the full run of seven levels on ``f24f5a5`` in 4 h 30 min with 9% steal and 49.2 GB (``runs/lanes4-2.rst``); the full run of ``475681a``, in which the kernel ended release 4.0's sign-off for want of memory and the other six levels passed in 230 min, release 4.0 passing when run again alone (``runs/lanes4-4.rst``); the full run of the changed schedule on ``522b00f``, all seven levels passing in 237 min with 0% steal and 49.2 GB, release 4.0's sign-off alone and the peak used memory 44.0 GB (``runs/lanes4-5.rst``)
    * - G-11
      - low
      - The tree stage chose each memory gate's tap against the leaf's registers, and the row-buffer pins landed up to 89.5 ps before their stations at SS.

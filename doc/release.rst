@@ -25,12 +25,10 @@ release 3.0's outline, pins and pin order.
                          (``runs/lanes4-3.rst``); the sign-off command's release run on
                          ``1a9d58c``: ``SIGNOFF PASS gdynia_pa_lanes4: 30 passed; not
                          applicable: antenna, rebuilt, levels, faults``
-                         (``runs/release-7.rst``); the full run of ``475681a`` (the same
-                         sources) signed off releases 1.0 to 3.0 and lost release 4.0's
-                         sign-off to the machine's memory, and ``make signoff-4.0`` run again
-                         alone in its build folder passed with 29 and every own check
-                         (``runs/lanes4-4.rst``); ``make signoff`` has not passed in one piece
-                         on these sources
+                         (``runs/release-7.rst``); ``make signoff`` on a clean clone of
+                         ``522b00f`` (the same sources): ``SIGNOFF PASS`` for all seven levels,
+                         ``gdynia_pa_lanes4`` 29 passed, every own check passed, all DEFs
+                         byte-equal to the earlier runs' (``runs/lanes4-5.rst``)
    2.2      ``eee584a``  ``make signoff`` on a clean checkout of ``ee76857`` (the same
                          sources) rebuilt releases 1.0 to 2.1 to their DEFs and signed off
                          1.0, 1.1 and 2.0; after the disk filled, ``make signoff-2.1`` and
@@ -115,9 +113,8 @@ scripts with the settings of ``flow/lanes4_4.0.tcl`` read after release 3.0's (`
 the specification's locked limits of the derivative. ``make signoff-4.0`` on ``ceef41f`` printed
 ``SIGNOFF PASS gdynia_pa_lanes4: 29 passed`` with every own check (``runs/lanes4-3.rst``), and the
 sign-off command's release run on its release commit ``1a9d58c`` printed ``SIGNOFF PASS
-gdynia_pa_lanes4: 30 passed`` (``runs/release-7.rst``). In the full run of ``475681a`` the kernel ended release 4.0's sign-off for
-want of memory, and ``make signoff-4.0`` run again alone passed (``runs/lanes4-4.rst``); ``make
-signoff`` has not passed in one piece on these sources. Release 4.0 hands over the views below, with its spare list. Its layout before the
+gdynia_pa_lanes4: 30 passed`` (``runs/release-7.rst``). ``make signoff`` passed in one piece on a
+clean clone of ``522b00f``, which holds the same sources (``runs/lanes4-5.rst``). Release 4.0 hands over the views below, with its spare list. Its layout before the
 held-take flop, signed off in the full run of ``f24f5a5`` (``runs/lanes4-2.rst``), was never
 released.
 

@@ -50,6 +50,7 @@ lanes4-3    4       global rte  n/a      n/a   n/a              1 gcell     n/a 
 lanes4-3    4       sign-off    +11.6    0     +14.5 at FF      0           0     46,996 (flow)
 release-7   4       release     +11.6    0     +14.5 at FF      0           0     46,996 (flow)
 lanes4-4    4       sign-off    +11.6    0     +14.5 at FF      0           0     46,996 (flow)
+lanes4-5    4       sign-off    +11.6    0     +14.5 at FF      0           0     46,996 (flow)
 =========== ======= =========== ======== ===== ================ =========== ===== ===============
 
 Areas include the 18 macros (27,703 um2). ``synthesis-1`` gives the
@@ -119,3 +120,7 @@ stopped at global route, and the fourth (row buffers three steps up) is the layo
 passed and the kernel ended release 4.0's sign-off for want of memory; its row is release 4.0's
 sign-off by ``make signoff-4.0`` run again alone in the same build folder, whose figures equal
 those of ``lanes4-3``.
+
+``lanes4-5`` is the full run of ``make signoff`` on ``522b00f``, with release 4.0's sign-off alone
+on the machine, in which all seven levels passed; its row is release 4.0's sign-off in that run,
+whose figures equal those of ``lanes4-3``.
